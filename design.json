@@ -1,0 +1,47 @@
+{
+  "top": "mju",
+  "files": [
+    "rtl/mju_pkg.sv",
+    "rtl/mju_reset_sync.sv",
+    "rtl/mju_sync.sv",
+    "rtl/mju_clock_gate.sv",
+    "rtl/mju_ram_128x64.sv",
+    "rtl/mju_ram_256x32.sv",
+    "rtl/mju_ram_256x64.sv",
+    "rtl/mju_stream_in.sv",
+    "rtl/mju_norm_lane.sv",
+    "rtl/mju_normalizer.sv",
+    "rtl/mju_staging.sv",
+    "rtl/mju_tie_resolver.sv",
+    "rtl/mju_cursor.sv",
+    "rtl/mju_run_buffer.sv",
+    "rtl/mju_emitter.sv",
+    "rtl/mju_pair_fifo.sv",
+    "rtl/mju_counters.sv",
+    "rtl/mju_config_cdc.sv",
+    "rtl/mju_ring_node.sv",
+    "rtl/mju.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 1.176, "target_ns": 1.176},
+    {"port": "ring_clk", "period_ns": 10.0, "target_ns": 10.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "mju_tb",
+    "files": ["tb/mju_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/mju_model.py",
+  "macros": ["fakeregfile_128x64", "fakeram7_256x32", "fakeram_256x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/mju_func.sdc"]},
+  "goal": {"figure": null, "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

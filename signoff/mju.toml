@@ -1,0 +1,70 @@
+# ---------------------------------------------------------------------------
+# mju.toml : Nueces-MJU revision A sign-off configuration
+# ---------------------------------------------------------------------------
+
+include  = "signoff/mju.limits.toml"
+design   = "design.json"
+patience = 4
+
+[files]
+synth = "build/mju/synth/1_synth.v"
+odb   = "build/mju/final/6_final.odb"
+gds   = "build/mju/final/6_final.gds"
+
+# ---------------------------------------------------------------------------
+# Modes
+# ---------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/mju_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/mju_shift.sdc"]
+
+# ---------------------------------------------------------------------------
+# Macros, with simulation models of their LEF pins
+# ---------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.sv"]
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["sim/fakeram7_256x32.sv"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["sim/fakeram_256x64.sv"]
+
+# ---------------------------------------------------------------------------
+# Crossings between clk and ring_clk
+# ---------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "ring_rst_n"]
+modes  = ["func"]
+reason = "asynchronous reset pins, each into its own three-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_config_cdc.*"]
+reason = "request and acknowledge levels of the configuration and snapshot handshakes"
+
+# ---------------------------------------------------------------------------
+# Scan, added after synthesis
+# ---------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched by the flow after placement"
+
+[[allow]]
+what   = "unread_input"
+names  = ["left_tdata[511:359]", "right_tdata[511:359]"]
+reason = "the stream format leaves these bits unused"
