@@ -33,9 +33,21 @@
     "top": "mju_tb",
     "files": ["tb/mju_tb.sv"],
     "inc": [],
-    "data": [],
+    "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=types +seed=2",
+      "+test=groups +seed=3",
+      "+test=backpressure +seed=4",
+      "+test=joins +seed=5",
+      "+test=core_reset +seed=6",
+      "+test=ring_reset +seed=7",
+      "+test=ring +seed=8",
+      "+test=model",
+      "+test=random +seed=10",
+      "+test=random +seed=11"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/mju_model.py",

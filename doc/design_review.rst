@@ -1,0 +1,161 @@
+########################
+Nueces-MJU design review
+########################
+
+The plan of Nueces-MJU (its specification with the floorplan and clocking)
+was reviewed once before design work began, by reviewers who had no part
+in it and had only the requirements and the plan. The review worked
+concrete cases through the plan, recomputed its budgets, and reported only
+faults shown by a failing case. Each finding was fixed in the plan, and the
+Nueces-MJU specification describes the design with the fixes.
+
+The findings are given in the following table. For each serious finding
+the first run or check named fails without the fix. The testbench runs are
+named by their plusargs (``test=joins``), and the checks of the
+``signoff`` command by their names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 14 30 8 26 18
+
+   * - No.
+     - Finding
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - 1
+     - The end of a join is lost at the pair output.
+     - Left L1 (key 5), L2 (key 9, ``tlast``). Right R1 (key 5), R2
+       (key 7), 1,000 idle cycles, R3 (key 8, ``tlast``). The pair (L1, R1)
+       leaves through the empty-FIFO bypass near cycle 10 without
+       ``pair_tlast``, and the join ends 1,000 cycles later with no pair
+       left to mark it. Under back-pressure an odd last pair also waits in
+       the write gather for a partner.
+     - serious
+     - Every join ends with one end beat (``pair_tkeep`` = 0,
+       ``pair_tlast`` = 1). A queue of per-join pair counts beside the FIFO
+       places it after the join's pairs. A lone pair is written to one
+       macro alone.
+     - ``test=joins`` (last pair long before the end), ``test=stalls``,
+       ``test=model``
+   * - 2
+     - An empty relation cannot be sent.
+     - A right relation with no rows. Every beat was a row, and the side
+       had no beat to carry ``tlast``. The cursor waits for a right head
+       forever, and the rows of the next join are joined against this one.
+     - serious
+     - ``tdata[358]`` marks an end-only beat, legal only with ``tlast``. It
+       passes staging as an entry flagged ``end``.
+     - ``test=joins`` (one empty side, two empty sides)
+   * - 3
+     - Back-to-back joins are not kept apart.
+     - Join 1 is L (key 7, ``tlast``) and R (key 7, ``tlast``). The first
+       right row R' (key 7) of join 2 is accepted on credit before join 1
+       ends, gets ``same_key`` against R, and is taken into join 1's group.
+       Join 1 gets a wrong pair and join 2 loses one. A join whose first
+       key is below the last key of the join before also sets
+       ``order_error``.
+     - serious
+     - Staging stores ``last``, and the previous-key compare restarts after
+       ``tlast``. A side stays closed after its ``tlast`` until the join
+       has ended and the next set is loaded.
+     - ``test=joins`` (equal keys across the boundary), ``test=model``
+   * - 4
+     - The configuration copy can be torn or never taken.
+     - The key changes from one int32 column to two columns in several
+       ring frames. The column count, written while the core is idle, is
+       copied at once. The type writes land during the next join and wait
+       for the one after, which runs with the new count and the old types
+       and encodes keys wrongly without a flag. With streams that do not
+       pause, a copy taken only while idle is never taken.
+     - serious
+     - A COMMIT register. A commit holds the whole set and requests one
+       copy, which the core loads into both normalizers in one cycle at the
+       next join boundary (which finding 3 makes safe). STATUS shows a
+       pending commit.
+     - ``test=ring`` (write and commit during a join), ``test=joins``
+   * - 5
+     - A tie takes exactly 5 cycles, with no margin.
+     - A head that has just advanced loads the tail address at edge 0, the
+       macro takes it at edge 1, the tail is registered at edge 2, the
+       compare takes edges 3 and 4, and the cursor acts at edge 5. One more
+       register on the long tail route makes it 6.
+     - minor
+     - The tail is read at the same address as its prefix and moves with
+       its head through the queue. A tie takes 3 cycles.
+     - ``test=workload`` (``tie_cycles`` at most 5), ``test=groups`` (tie
+       right after an advance)
+   * - 6
+     - Ring framing is lost across a ring reset.
+     - The ring reset of unit 2 ends at ring edge m. The command word for
+       unit 5 came at m-1 and was dropped. Its data word 0xB123 arrives at
+       m and is taken as a command (write, unit 6, address 0x123), and
+       every node downstream loses framing.
+     - serious
+     - ``ring_in_cmd`` and ``ring_out_cmd`` mark the command word. A node
+       answers only a whole frame whose command word arrived after its
+       reset ended, and forwards a lone data word unchanged. In reset it
+       takes and forwards nothing, and the ring master retries unanswered
+       frames.
+     - ``test=ring_reset`` (reset in mid-frame, access right after it),
+       ``test=ring``
+   * - 7
+     - The row ports accept a beat at the edges of a core reset.
+     - The synchronized reset rises at edge E. ``left_tready``, a register,
+       stays high until E+1. A beat completes at E+1 as the logic enters
+       reset, and is lost. At release the credits are full and ``tready``
+       rises within two cycles, while the shadow set returns 20 to 30 core
+       cycles later. Rows are then encoded with reset values.
+     - serious
+     - A three-stage reset synchronizer. The ports close from its second
+       stage, one cycle before the logic enters reset, and stay closed
+       until the logic has left reset and the committed set has loaded.
+     - ``test=core_reset`` (reset in mid-traffic, row offered in the first
+       cycle after it)
+   * - 8
+     - B's 90 ps transition limit fails on every register that drives a
+       macro pin.
+     - A macro input is 5 fF. An SDFHx1 (RVT) at SS driving 5.76 fF has a
+       97 ps rise transition, inside A's 120 ps and outside B's 90 ps. With
+       all macro pins registered, about 1,440 macro inputs would need a
+       resized or added cell in B, which uses about all of B's 1,500 moved
+       instances before any hold fix.
+     - serious
+     - The registers that drive macro pins are sized for 90 ps in A. A's
+       repair targets 100 ps, and A's final report counts the nets between
+       90 and 120 ps. B swaps Vt first, then resizes in place, then adds
+       buffers in whitespace.
+     - ``signoff`` electrical check of ``mju_b`` (90 ps), A's count of
+       nets between 90 and 120 ps
+   * - 9
+     - The 350 ps insertion cap is met only by an LVT tree.
+     - An RVT tree of BUFx12 is 1.26 times slower than LVT at SS, about
+       380 ps, and the corner entry adds about 80 um to the farthest sinks
+       (35 to 40 ps). SLVT as the first threshold meets the cap but puts
+       about 10,000 flops in SLVT and breaks the 25% cap.
+     - serious
+     - LVT first for flops and clock buffers, an M7 trunk with a
+       non-default rule to the center of the sinks, clock gates of ICGx2 or
+       larger, and insertion measured after the tree at SS and FF. An
+       early macro clock is stated at FF too, where 40 ps of advance at SS
+       shrinks to about 23 ps.
+     - Insertion-delay script (planned), ``signoff`` clocks and timing
+       checks at SS and FF
+   * - 10
+     - The macro rows do not fit their edges with pin channels.
+     - Seven staging macros with 5 um channels span about 94 um, more than
+       the west half of the south edge once the corner pins are there. The
+       east edge would have held 160 um of macros on a 137 um edge.
+     - minor
+     - Left staging from the west end of the south edge, run buffer next
+       to it, pair FIFO as a column at the south end of the east edge, right
+       staging at the east end of the north edge, and the right pins on the
+       west 47% of the north edge. Pins may sit in front of macros.
+     - ``make place`` with ``scripts/check_floorplan``
+
+The review also recomputed the following and found them sound: the core
+size (about 178.5 um by 137.3 um), the pin counts per edge, the SRAM read
+path (about 900 ps to spare), hold at macro inputs (about one HB1xp67 per
+input), hold buffers for shift (2 to 3% of cell area), the cursor loop
+(about 800 ps against 1,141 ps) and scan chains of about 600 flops.
