@@ -37,7 +37,7 @@ named by their plusargs (``test=joins``), and the checks of the
        ``pair_tlast`` = 1). A queue of per-join pair counts beside the FIFO
        places it after the join's pairs. A lone pair is written to one
        macro alone.
-     - ``test=joins`` (last pair long before the end), ``test=stalls``,
+     - ``test=joins`` (last pair long before the end), ``test=backpressure``,
        ``test=model``
    * - 2
      - An empty relation cannot be sent.
@@ -74,7 +74,9 @@ named by their plusargs (``test=joins``), and the checks of the
        copy, which the core loads into both normalizers in one cycle at the
        next join boundary (which finding 3 makes safe). STATUS shows a
        pending commit.
-     - ``test=ring`` (write and commit during a join), ``test=joins``
+     - ``test=joins`` (write and commit during a join), ``test=types``
+       (each configuration committed inside the previous join),
+       ``test=ring`` (commit while pending)
    * - 5
      - A tie takes exactly 5 cycles, with no margin.
      - A head that has just advanced loads the tail address at edge 0, the
