@@ -5,7 +5,7 @@
 module mju
   import mju_pkg::*;
 #(
-  parameter int LANES = 4
+  parameter int LANES = 3
 ) (
   input  logic         clk,
   input  logic         rst_n,
