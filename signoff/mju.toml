@@ -7,7 +7,7 @@ design   = "design.json"
 patience = 4
 
 [files]
-synth = "build/mju/synth/1_synth.v"
+synth = "build/mju/synth/1_2_yosys.v"
 odb   = "build/mju/final/6_final.odb"
 gds   = "build/mju/final/6_final.gds"
 

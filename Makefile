@@ -1,0 +1,148 @@
+# ============================================================================
+# Makefile : Nueces-MJU implementation flow
+# ============================================================================
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+BUILD     := build/mju
+LANES     ?= 3
+NUM_CORES := 8
+
+export FLOW_HOME ?= /opt/orfs/flow
+export BUILD_DIR := $(abspath $(BUILD))
+
+OPENROAD := openroad -exit -no_init -threads $(NUM_CORES)
+PYTHON   := python3
+
+RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+FUNC_SDC  := constraints/mju_func.sdc
+SHIFT_SDC := constraints/mju_shift.sdc
+COMMON    := flow/setup.tcl
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+
+# A stage reruns when the content of its inputs changes, not their dates.
+# Each stamp holds the hashes of the inputs and settings, and is rewritten
+# only when they differ from the last run.
+define stamp
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@) changed"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# ----------------------------------------------------------------------------
+# Synthesis (ORFS)
+# ----------------------------------------------------------------------------
+
+SYNTH_DIR := $(BUILD_DIR)/synth
+NETLIST   := $(BUILD)/synth/1_2_yosys.v
+
+# The platform overwrites DONT_USE_CELLS, so the list is given here. DFFHQx4
+# has no scan twin. LANES on the command line overrides flow/config.mk.
+ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(abspath flow/config.mk) \
+  WORK_HOME=$(SYNTH_DIR) \
+  RESULTS_DIR=$(SYNTH_DIR) \
+  LOG_DIR=$(SYNTH_DIR)/logs \
+  REPORTS_DIR=$(SYNTH_DIR)/reports \
+  OBJECTS_DIR=$(SYNTH_DIR)/objects \
+  NUM_CORES=$(NUM_CORES) \
+  $(if $(LANES),LANES=$(LANES)) \
+  DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*'
+
+$(BUILD)/synth.stamp: FORCE
+	$(call stamp,$(RTL_FILES) flow/config.mk $(FUNC_SDC),LANES=$(LANES))
+
+$(NETLIST): $(BUILD)/synth.stamp
+	rm -f $(SYNTH_DIR)/clock_period.txt
+	$(ORFS) do-yosys-canonicalize do-yosys > $(BUILD)/synth.log 2>&1
+	grep -A3 "Chip area for module" $(SYNTH_DIR)/reports/synth_stat.txt
+
+.PHONY: synth
+synth: $(NETLIST)
+
+# ----------------------------------------------------------------------------
+# Floorplan to detailed placement (own stages)
+# ----------------------------------------------------------------------------
+
+# stage NAME, INPUT, SCRIPTS: NAME.odb from INPUT by flow/NAME.tcl
+define stage
+$(BUILD)/$(1).stamp: $(2) FORCE
+	$$(call stamp,$(2) flow/$(1).tcl $(COMMON) $(3),)
+
+$(BUILD)/$(1).odb: $(BUILD)/$(1).stamp
+	$(OPENROAD) flow/$(1).tcl > $(BUILD)/$(1).log 2>&1
+
+.PHONY: $(1)
+$(1): $(BUILD)/$(1).odb
+endef
+
+$(eval $(call stage,floorplan,$(NETLIST),))
+$(eval $(call stage,taps,$(BUILD)/floorplan.odb,))
+$(eval $(call stage,pdn,$(BUILD)/taps.odb,))
+$(eval $(call stage,scan,$(BUILD)/pdn.odb,))
+$(eval $(call stage,place,$(BUILD)/scan.odb,flow/timing.tcl $(FUNC_SDC)))
+$(eval $(call stage,resize,$(BUILD)/place.odb,flow/timing.tcl $(FUNC_SDC)))
+$(eval $(call stage,detail,$(BUILD)/resize.odb,flow/timing.tcl $(FUNC_SDC)))
+
+# ----------------------------------------------------------------------------
+# Reports and checks
+# ----------------------------------------------------------------------------
+
+# Setup at SS in the functional mode, as sign-off reads the SDC
+.PHONY: report
+report: $(BUILD)/detail.odb
+	STAGE=detail $(OPENROAD) flow/report.tcl 2>&1 | tee $(BUILD)/report.log
+
+# Constraints, macros and supplies of a database, in both modes. An endpoint
+# fails only if neither mode times it.
+define check_design
+	STAGE=$(1) MODE=func  $(OPENROAD) flow/check.tcl > $(BUILD)/check_$(1)_func.log 2>&1
+	STAGE=$(1) MODE=shift $(OPENROAD) flow/check.tcl > $(BUILD)/check_$(1)_shift.log 2>&1
+	@comm -12 <(sort $(BUILD)/check_$(1)_func.untimed) <(sort $(BUILD)/check_$(1)_shift.untimed) > $(BUILD)/check_$(1).untimed
+	@if [ -s $(BUILD)/check_$(1).untimed ]; then \
+	  echo "unconstrained in every mode:"; head $(BUILD)/check_$(1).untimed; exit 1; fi
+	@echo "check: $(1) is constrained, its macros legal and its supplies connected"
+endef
+
+.PHONY: check-floorplan
+check-floorplan: $(BUILD)/floorplan.odb $(BUILD)/detail.odb
+	$(OPENROAD) -python scripts/check_floorplan.py $(BUILD)/floorplan.odb $(BUILD)/detail.odb
+
+.PHONY: early
+early: $(BUILD)/detail.odb
+	signoff run signoff/mju.toml --early $(BUILD)/detail.odb --out $(BUILD)/early
+
+# ----------------------------------------------------------------------------
+# Landing checks
+# ----------------------------------------------------------------------------
+
+# The sign-off command's function checks, the model's tests and the
+# four-state run, on the sources alone
+.PHONY: ci-function
+ci-function:
+	signoff run signoff/mju.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/function
+	$(PYTHON) -m unittest discover -s model
+	scripts/four_state.sh $(BUILD_DIR)/four_state
+
+# The flow through global placement, then its database held to the
+# constraints, the floorplan and the early sign-off
+.PHONY: ci-flow
+ci-flow: $(BUILD)/place.odb
+	$(call check_design,place)
+	$(OPENROAD) -python scripts/check_floorplan.py $(BUILD)/floorplan.odb $(BUILD)/place.odb
+	signoff run signoff/mju.toml --early $(BUILD)/place.odb --out $(BUILD)/early
+
+.PHONY: ci
+ci: ci-function ci-flow
+
+.PHONY: clean
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,55 @@
+# ============================================================================
+# report.tcl : setup, slew and cell mix of a placed stage
+# ============================================================================
+
+source [file dirname [info script]]/setup.tcl
+read_db $build/$::env(STAGE).odb
+
+# The functional mode exactly as sign-off reads it, with ideal clocks
+read_sdc $root/constraints/mju_func.sdc
+source $platform/setRC.tcl
+set_routing_layers -signal M2-M7 -clock M4-M7
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Setup at SS
+# ----------------------------------------------------------------------------
+
+report_worst_slack -max -corner slow -digits 1
+report_tns -max -digits 1
+
+puts "\nWorst endpoints (slack ps, logic depth, start, end):"
+foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 -sort_by_slack] {
+  set depth 0
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] eq "output" && ![get_property [get_cells -of_objects $pin] is_hierarchical]} {
+      incr depth
+    }
+  }
+  puts [format "  %8.1f  %3d  %s -> %s" [get_property $path slack] [expr {$depth - 1}] \
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+}
+
+report_checks -path_delay max -corner slow -format full_clock_expanded -fields {slew cap fanout} -digits 1
+
+# ----------------------------------------------------------------------------
+# Slew, threshold flavors and area
+# ----------------------------------------------------------------------------
+
+report_check_types -max_slew -max_capacitance -violators
+
+set cells 0
+set slvt  0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[[$inst getMaster] isBlock] || [string match TAPCELL* $master]} {
+    continue
+  }
+  incr cells
+  if {[string match *_ASAP7_75t_SL $master]} {
+    incr slvt
+  }
+}
+puts [format "cells %d, SLVT %d (%.1f%%)" $cells $slvt [expr {100.0 * $slvt / $cells}]]
+report_design_area
