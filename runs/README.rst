@@ -12,8 +12,8 @@ Run   Stage reached             Commit       WNS    TNS   Hold   Overflow DRC   
 ===== ========================= ============ ====== ===== ====== ======== ===== ============== =====================
 r01   synthesis, LANES 3/4/6    8ac966f      --     --    --     --       --    15,954 (L3)    r01_trial_synthesis
 r02   RTL testbench, mutants    494e90d      --     --    --     --       --    --             r02_function
-r03   placement, before fix     c1 (below)   -228   -563  --     --       --    11,435 cells   r03_placement
-r03   placement, repaired       c1 (below)   +98    0     -12    --       --    17,953         r03_placement
+r03   placement, before fix     d5526d5      -228   -563  --     --       --    11,435 cells   r03_placement
+r03   placement, repaired       d5526d5      +98    0     -12    --       --    17,953         r03_placement
 ===== ========================= ============ ====== ===== ====== ======== ===== ============== =====================
 
 Areas of r01 include the 6,609 um2 of macros. The r03 rows ran on the

@@ -5,6 +5,7 @@
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
+FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 out=${1:-$root/build/four_state}
 mkdir -p "$out"
 
