@@ -457,8 +457,9 @@ side closes when it accepts its ``tlast`` beat and opens again on
 Normalizer
 ----------
 
-``LANES`` is a parameter of ``mju``. It is planned at 4 and will be set
-between 3 and 6 after the first synthesis. Each lane encodes one column a
+``LANES`` is a parameter of ``mju``. It was planned at 4 and is set to 3,
+the value whose trial synthesis came nearest the planned 50,000 cells
+(section 17). Each lane encodes one column a
 cycle, and a row of c columns takes ceil(c/``LANES``) passes. The normalizer
 packs the columns at positions computed once from its shadow set, compares
 the key with the previous row of its side, and writes a staging entry with
@@ -761,9 +762,9 @@ The cursor loop is not gated.
 ============
 
 The outline is a rectangle 1.3 times as wide as it is tall, at 54%
-utilization (cells and macros over the core area) at the floorplan. With
-the estimate of section 17 the core is about 178.5 um by 137.3 um. The first
-synthesis replaces the estimate, and the outline follows it.
+utilization (cells and macros over the core area) at the floorplan. The
+floorplan stage computes it from the synthesized area, and with the
+synthesis of section 17 the core is 197.1 um by 151.2 um.
 
 The macros are placed by the data flow. Each stream of rows enters at its own
 edge, is normalized next to its pins, and is written into a staging row
@@ -774,9 +775,9 @@ up, not to scale, coordinates in um).
 
 ::
 
-    137.3 +--[ right_* pins ]--+---------------------------------------+
+    151.2 +--[ right_* pins ]--+---------------------------------------+
           |                    | right staging, 7 macros               |
-          |  right stream      +---------------------------------------+ 103.8
+          |  right stream      +---------------------------------------+ 117.6
           |  registers and                                             |
           |  normalizer               cursor, tie resolver             | pair_*
           |                                                            | pins
@@ -788,7 +789,7 @@ up, not to scale, coordinates in um).
           | left staging, 7 macros  | run buffer,    |    |            |
           |                         | 4 macros       |    |            |
       0.0 +-clk-[ ring_*, scan_* ]--+----------------+----+------------+
-          0                         93.5             147.0             178.5
+          0                         93.5             147.0             197.1
 
 The macro rows are given in the following table.
 
@@ -814,7 +815,7 @@ The macro rows are given in the following table.
      - 21.7 um with its channel
    * - Right staging, 7 macros
      - north
-     - x 85.0 to 178.5 um, at the east end
+     - x 103.6 to 197.1 um, at the east end
      - 33.6 um
 
 The macros keep orientation R0 or MY. Their M4 pin edge then stays vertical
@@ -824,7 +825,7 @@ about 5 um for pin access, pin registers and hold buffers.
 
 Pins are placed as follows. The left stream is on the west edge and the
 right stream on the west 47% of the north edge, clear of the right staging
-row. The pairs are on the east edge, in the 19.7 um gap between the FIFO
+row. The pairs are on the east edge, in the 33.6 um gap between the FIFO
 column and the right staging row or in front of the FIFO. The ring, reset,
 test and ``ring_clk`` pins are on the south edge in front of the left
 staging, and ``clk`` is at the south-west corner. Pins may sit in front of
@@ -1021,12 +1022,43 @@ are.
 Core size
 ---------
 
-The cell estimate is about 9,600 scan flops at 0.36 um2 (SDFHx1, 1.35 um by
-0.27 um), which is 3,500 um2, and about 40,000 logic cells at an average of
-0.075 um2, which is 3,000 um2. With ``LANES`` at 4 this gives 6,500 um2 of
-cells. The 20 macros take 6,741 um2 (14 at 280.9 um2, 4 at 351.1 um2 and 2
-at 702.2 um2). The core is (6,500 + 6,741) / 0.54 = 24,520 um2, and at 1.3:1
-it is 178.5 um by 137.3 um.
+The plan's estimate was about 9,600 scan flops at 0.36 um2 (SDFHx1, 1.35 um
+by 0.27 um), which is 3,500 um2, and about 40,000 logic cells at an average
+of 0.075 um2, which is 3,000 um2, so 6,500 um2 of cells with ``LANES`` at 4.
+The 20 macros take 6,741 um2 (14 at 280.9 um2, 4 at 351.1 um2 and 2 at
+702.2 um2). That estimate gave a core of (6,500 + 6,741) / 0.54 = 24,520 um2,
+or 178.5 um by 137.3 um.
+
+Trial synthesis replaced the estimate. Its results are given in the
+following table (run r01 of the run records).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - ``LANES``
+     - Cells
+     - Flops
+     - Cell area, macros excluded
+   * - 3
+     - 72,547
+     - 13,130
+     - 9,345 um2
+   * - 4
+     - 80,164
+     - 13,736
+     - 10,230 um2
+   * - 6
+     - 90,738
+     - 14,194
+     - 11,323 um2
+
+``LANES`` is set to 3, nearest the planned 50,000 cells. The count exceeds
+the plan because the cursor's head queues hold ten 421-bit entries and each
+normalizer pipeline holds about 2,000 flops. With 9,349 um2 of cells and
+6,741 um2 of macros the core is 16,090 / 0.54 = 29,800 um2, which the
+floorplan stage rounds to the row and track grids as 197.1 um by 151.2 um
+(1.304:1).
 
 Pins per edge
 -------------
@@ -1048,22 +1080,22 @@ third M6 or M7 track).
      - ``left_*``
      - 515
      - 49.5 um
-     - 137.3 um
+     - 151.2 um
    * - North
      - ``right_*``
      - 515
      - 49.5 um
-     - 83.9 um
+     - 92.6 um
    * - East
      - ``pair_*``
      - 75
      - 7.3 um
-     - 19.7 um gap
+     - 33.6 um gap
    * - South
      - ``ring_*``, ``scan_*``, ``test_mode``, clocks, resets
      - 77
      - 7.5 um
-     - 178.5 um
+     - 197.1 um
 
 Macro rows
 ----------
@@ -1071,10 +1103,10 @@ Macro rows
 A staging row is 7 x (8.36 + 5) = 93.5 um with one channel per macro. The
 left staging row and the run buffer (4 x 13.36 = 53.4 um) fill 147.0 um of
 the south edge from the west end, and the pair FIFO column with its channel
-(16.72 + 5 = 21.7 um) takes the east end, which leaves 9.8 um between
+(16.72 + 5 = 21.7 um) takes the east end, which leaves 28.4 um between
 them. On the east edge the FIFO column (2 x 42 = 84 um) and the right
-staging row (33.6 um) take 117.6 um of 137.3 um. The right staging row
-starts at x = 85.0 um, and the right pins fit in the west 47% (83.9 um)
+staging row (33.6 um) take 117.6 um of 151.2 um. The right staging row
+starts at x = 103.6 um, and the right pins fit in the west 47% (92.6 um)
 of the north edge.
 
 Tie latency
@@ -1154,5 +1186,5 @@ buffers for shift are estimated at 2 to 3% of cell area.
 18 RTL freeze
 =============
 
-The RTL is not frozen yet. At RTL freeze ``LANES`` is fixed from the first
-synthesis, the outline joins the locked limits, and coverage enters CI.
+The RTL is not frozen yet. ``LANES`` is fixed at 3 from the first
+synthesis. At RTL freeze the outline joins the locked limits.
