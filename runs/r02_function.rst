@@ -32,21 +32,32 @@ mutants caught, control         17 of 20     14 of 20
 simulation time, all runs       0.66 s       40 s
 =============================== ============ ==========================
 
-Four mutants survived. Each was read against the RTL, and none has a test
-yet, so each stays listed here as a weakness of the testbench.
+Four mutants survived. Each was read against the RTL and the
+specification, and none changes what the ports show for any input the
+specification allows, so none has a test that could catch it. They stay
+listed here as the testbench's known blind spots.
 
-- ``mju_config_cdc``, ``ring_reset`` stuck at 0 in ``snapshot_idle``. A
-  snapshot request cannot arrive while the ring reset holds the node, so
-  the term is redundant as far as the ports can reach. Not proved.
-- ``mju_cursor``, reset value of ``fill_valid`` inverted. One spurious
-  run-buffer write follows the reset, into a group that no job reads before
-  it is filled again. Not proved.
-- ``mju_cursor``, reset of ``read_enable`` removed. One spurious staging read
-  follows the reset, and its data is never used. Not proved.
-- ``mju_cursor``, index of ``side_done`` in ``left_row`` inverted. The drain
-  of one side masks the difference in every case the testbench reaches. A
-  join where one side ends while the other still has a prefix tie pending
-  might show it, and no run builds that case yet.
+- ``mju_config_cdc``, ``ring_reset`` stuck at 0 in ``snapshot_idle``. It
+  differs only in the first cycle of a ring reset, where it can change the
+  held clear bit of a snapshot request that the reset then withdraws. The
+  bit is rewritten by the next request before the core reads it.
+- ``mju_cursor``, reset value of ``fill_valid`` inverted. One run-buffer
+  write follows the reset, at a group and index that are refilled from
+  index 0 before any job reads them.
+- ``mju_cursor``, reset of ``read_enable`` removed. With a reset of at least
+  two cycles, the minimum that the interface states, the extra staging read
+  falls inside the reset and its data is never used. A one-cycle reset
+  pulse, which the interface forbids, shows it.
+- ``mju_cursor``, index of ``side_done`` in ``left_row`` inverted. It
+  differs only while the left side is done and its head holds a valid row,
+  which needs an entry after the side's last one. The port is closed after
+  ``tlast``, so only an end-only beat without ``tlast`` (a protocol error
+  with an undefined result) reaches it.
+
+The ``core_reset`` run gained a step for the third case: the shortest legal
+reset (two cycles) during a one-side drain, with the next join's keys below
+the aborted rows. It passes on the RTL and failed on a scratch copy with a
+one-cycle reset pulse and the mutant in place.
 
 The four-state Icarus check (``scripts/four_state.sh``) passed with no
 unknown control output in 425 core cycles after reset. It was run once on a

@@ -1477,10 +1477,11 @@ module mju_tb;
              || expect_q.size() != 0) begin
         @(negedge clk);
         if (cycle - start > limit) begin
-          fatal($sformatf({"%s: joins did not finish in %0d cycles: %0d pair beats still expected ",
-                           "(next of join %0d), beats queued %0d left %0d right"},
-                          label, limit, expect_q.size(), (expect_q.size() != 0) ? int'(expect_q[0].join_index) : -1,
-                          stream_q[0].size(), stream_q[1].size()));
+          fatal({$sformatf("%s: joins did not finish in %0d cycles: %0d pair beats still expected ", label, limit,
+                           expect_q.size()),
+                 $sformatf("(next of join %0d), beats queued %0d left %0d right",
+                           (expect_q.size() != 0) ? int'(expect_q[0].join_index) : -1, stream_q[0].size(),
+                           stream_q[1].size())});
         end
       end
       wait_cycles(24);
@@ -1542,6 +1543,20 @@ module mju_tb;
       queue_join(c, chance(30), chance(30), 1'b1);
     endtask
 
+    // Drivers and sink drop the aborted join once the ports have closed
+    task automatic core_reset_drop();
+      stream_flush[0] = 1'b1;
+      stream_flush[1] = 1'b1;
+      sink_flush      = 1'b1;
+      while (stream_flush[0] || stream_flush[1] || sink_flush) begin
+        @(negedge clk);
+      end
+      last_done_join[0] = next_join - 1;
+      last_done_join[1] = next_join - 1;
+      allowed_last      = 32'h7fff_ffff;
+      clear_baseline();
+    endtask
+
     // Core reset while both sides offer rows; returns once the drivers and
     // the sink have dropped the aborted join
     int reset_hold_cycles = 0;
@@ -1552,17 +1567,8 @@ module mju_tb;
       do begin
         @(negedge clk);
       end while (while_busy && !(stream_busy[0] && stream_busy[1]) && cycle - start < 2000);
-      stream_flush[0] = 1'b1;
-      stream_flush[1] = 1'b1;
-      sink_flush      = 1'b1;
-      core_reset_n    = 1'b0;
-      while (stream_flush[0] || stream_flush[1] || sink_flush) begin
-        @(negedge clk);
-      end
-      last_done_join[0] = next_join - 1;
-      last_done_join[1] = next_join - 1;
-      allowed_last      = 32'h7fff_ffff;
-      clear_baseline();
+      core_reset_n = 1'b0;
+      core_reset_drop();
       reset_hold_cycles = low_cycles;
       fork
         begin
@@ -1570,6 +1576,24 @@ module mju_tb;
           core_reset_n = 1'b1;
         end
       join_none
+    endtask
+
+    // rst_n low for exactly two clk cycles, the shortest reset allowed. The
+    // pulse is counted down where the pin is driven, so that it cannot lose
+    // a cycle to the order of the processes at a clock edge.
+    int core_reset_pulse = 0;
+
+    function automatic logic core_reset_pin();
+      if (core_reset_pulse > 0) begin
+        core_reset_pulse--;
+        return 1'b0;
+      end
+      return core_reset_n;
+    endfunction
+
+    task automatic core_reset_shortest();
+      core_reset_pulse = 2;
+      core_reset_drop();
     endtask
 
     // ========================================================================
@@ -2152,7 +2176,8 @@ module mju_tb;
     // Core reset alone in mid-traffic, rows offered in the cycle rst_n
     // asserts and in the first cycle the core can accept again, with the
     // ring answering throughout and the last committed set reloaded rather
-    // than the live registers (design review, finding 7).
+    // than the live registers (design review, finding 7). The shortest reset
+    // the interface allows, while the cursor drains one side.
     // ========================================================================
 
     task automatic test_core_reset();
@@ -2161,6 +2186,7 @@ module mju_tb;
       config_t     live;
       logic [15:0] value;
       longint      pairs_before;
+      longint      base_beats;
 
       watchdog_cycles = 60000;
       c                 = '0;
@@ -2235,6 +2261,40 @@ module mju_tb;
       end
       queue_pool_join(c, 30, 30, 5);
       check_counters("core reset, idle", 1'b0);
+
+      // Shortest reset while the cursor retires one side at full rate. The
+      // other side ends late with an end-only beat, so that staging is full
+      // when the drain starts, and the reset falls inside the drain. Every
+      // row of the next join sorts below the aborted rows, so a row of the
+      // aborted join left in the cursor would hide the next join's pairs.
+      pair_ready_percent = 100;
+      for (int side = 0; side < 2; side++) begin
+        for (int n = 0; n < 300; n++) begin
+          row_value[0] = {104'h0, 16'(n), 8'hFF};
+          row_value[1] = random_128();
+          add_row(side, explicit_row(c, side, 6'b0));
+        end
+        queue_join(c, 1'b0, 1'b0, 1'b1);
+        stream_q[1 - side][0].gap = 250;
+        base_beats = beats_total[1 - side];
+        while (beats_total[1 - side] == base_beats) begin
+          @(negedge clk);
+        end
+        wait_cycles(30);
+        if (stream_q[side].size() < 50) begin
+          fatal($sformatf("the %s rows ran out before the shortest core reset", side_name(side)));
+        end
+        core_reset_shortest();
+        for (int n = 0; n < 3; n++) begin
+          row_value[0] = 128'(n);
+          row_value[1] = 128'h0;
+          add_row(0, explicit_row(c, 0, 6'b0));
+          add_row(1, explicit_row(c, 1, 6'b0));
+        end
+        queue_join(c, 1'b0, 1'b0, 1'b1);
+        wait_drained("core reset, shortest", 5000);
+      end
+      check_counters("core reset, shortest", 1'b0);
 
       // A second commit, then a reset: the reload must bring the newer set
       second = random_config(3);
@@ -2852,7 +2912,7 @@ module mju_tb;
         right_tlast  = last;
         pair_tready = bench.pair_step(pair_tvalid, pair_tdata, pair_tkeep, pair_tlast);
         bench.watchdog_step();
-        rst_n = bench.core_reset_n;
+        rst_n = bench.core_reset_pin();
       end
     end
   end
