@@ -62,7 +62,8 @@ $(BUILD)/synth.stamp: FORCE
 
 $(NETLIST): $(BUILD)/synth.stamp
 	rm -f $(SYNTH_DIR)/clock_period.txt
-	$(ORFS) do-yosys-canonicalize do-yosys > $(BUILD)/synth.log 2>&1
+	@start=$$SECONDS; $(ORFS) do-yosys-canonicalize do-yosys > $(BUILD)/synth.log 2>&1; \
+	  echo "synth: $$((SECONDS - start)) s"
 	grep -A3 "Chip area for module" $(SYNTH_DIR)/reports/synth_stat.txt
 
 .PHONY: synth
@@ -78,7 +79,8 @@ $(BUILD)/$(1).stamp: $(2) FORCE
 	$$(call stamp,$(2) flow/$(1).tcl $(COMMON) $(3),)
 
 $(BUILD)/$(1).odb: $(BUILD)/$(1).stamp
-	$(OPENROAD) flow/$(1).tcl > $(BUILD)/$(1).log 2>&1
+	@start=$$$$SECONDS; $(OPENROAD) flow/$(1).tcl > $(BUILD)/$(1).log 2>&1; \
+	  echo "$(1): $$$$((SECONDS - start)) s"
 
 .PHONY: $(1)
 $(1): $(BUILD)/$(1).odb
@@ -111,6 +113,10 @@ define check_design
 	  echo "unconstrained in every mode:"; head $(BUILD)/check_$(1).untimed; exit 1; fi
 	@echo "check: $(1) is constrained, its macros legal and its supplies connected"
 endef
+
+.PHONY: check
+check: $(BUILD)/detail.odb
+	$(call check_design,detail)
 
 .PHONY: check-floorplan
 check-floorplan: $(BUILD)/floorplan.odb $(BUILD)/detail.odb

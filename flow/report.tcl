@@ -15,15 +15,15 @@ estimate_parasitics -placement
 # Setup at SS
 # ----------------------------------------------------------------------------
 
-report_worst_slack -max -corner slow -digits 1
+report_worst_slack -max -digits 1
 report_tns -max -digits 1
 
 puts "\nWorst endpoints (slack ps, logic depth, start, end):"
-foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 -sort_by_slack] {
+foreach path [find_timing_paths -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack] {
   set depth 0
   foreach point [get_property $path points] {
-    set pin [get_property $point pin]
-    if {[get_property $pin direction] eq "output" && ![get_property [get_cells -of_objects $pin] is_hierarchical]} {
+    set pin [$point pin]
+    if {![$pin is_top_level_port] && [get_property $pin direction] eq "output"} {
       incr depth
     }
   }
@@ -31,13 +31,27 @@ foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 2
     [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
 }
 
-report_checks -path_delay max -corner slow -format full_clock_expanded -fields {slew cap fanout} -digits 1
+report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout} -digits 1
 
 # ----------------------------------------------------------------------------
 # Slew, threshold flavors and area
 # ----------------------------------------------------------------------------
 
 report_check_types -max_slew -max_capacitance -violators
+
+# Macro data inputs against the 90 ps of revision B
+set macro_inputs [get_pins -of_objects [get_cells -filter "ref_name =~ fake*" *] -filter "direction == input"]
+set slow_inputs 0
+foreach pin $macro_inputs {
+  set slew [get_property $pin slew_max]
+  if {$slew > 90.0 && ![sta::is_clock $pin]} {
+    incr slow_inputs
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    set source [expr {[llength $driver] ? [get_property [get_cells -of_objects $driver] ref_name] : "a port or nothing"}]
+    puts [format "  macro input %-60s %6.1f ps from %s" [get_full_name $pin] $slew $source]
+  }
+}
+puts "macro inputs above 90 ps: $slow_inputs of [llength $macro_inputs]"
 
 set cells 0
 set slvt  0

@@ -17,6 +17,10 @@ foreach tie {TIEHIx1_ASAP7_75t_L/H TIELOx1_ASAP7_75t_L/L} {
 }
 estimate_parasitics -placement
 
+# Each port gets its own buffer at the pin
+buffer_ports -inputs -outputs
+estimate_parasitics -placement
+
 # Repair keeps 100 ps, 17% below the 120 ps limit
 repair_design -slew_margin 17 -cap_margin 10
 
@@ -49,7 +53,12 @@ proc stronger {cell} {
 }
 
 set macros [get_cells -filter "ref_name =~ fake*" *]
-set macro_inputs [get_pins -of_objects $macros -filter "direction == input"]
+set macro_inputs {}
+foreach pin [get_pins -of_objects $macros -filter "direction == input"] {
+  if {![sta::is_clock $pin]} {
+    lappend macro_inputs $pin
+  }
+}
 set upsized 0
 for {set pass 0} {$pass < 4} {incr pass} {
   set changed 0

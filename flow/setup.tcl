@@ -18,13 +18,16 @@ set_thread_count 8
 set macro_masters {fakeregfile_128x64 fakeram7_256x32 fakeram_256x64}
 set threshold_flavors {LVT RVT SLVT}
 
-# Slow corner for setup and transition, fast corner for hold
 source $platform/liberty_suppressions.tcl
 
 # The FF view of the RVT XOR, XNOR and half adder cells names its arcs
 # differently from the SS view, which the timer matches by the first corner.
 suppress_message STA 1111
 
+# The macros have one typical view, which serves both corners
+suppress_message STA 1140
+
+# Slow corner for setup and transition, fast corner for hold
 define_corners slow fast
 foreach {corner process} {slow SS fast FF} {
   foreach flavor $threshold_flavors {

@@ -140,13 +140,16 @@ def check_macros(block):
         fail("the right staging row does not end at the east edge")
 
     # Rows keep out of the halo around each macro
+    rows = []
     for row in block.getRows():
         box = row.getBBox()
-        rx0, ry0, rx1, ry1 = (microns(block, value) for value in (box.xMin(), box.yMin(), box.xMax(), box.yMax()))
-        for name, (x0, y0, x1, y1) in boxes.items():
-            if (rx0 < x1 + KEEP_OUT_X_UM - 1e-3 and rx1 > x0 - KEEP_OUT_X_UM + 1e-3
-                    and ry0 < y1 + KEEP_OUT_Y_UM - 1e-3 and ry1 > y0 - KEEP_OUT_Y_UM + 1e-3):
-                fail(f"row {row.getName()} enters the keep-out of {name}")
+        rows.append(tuple(microns(block, value) for value in (box.xMin(), box.yMin(), box.xMax(), box.yMax())))
+    for name, (x0, y0, x1, y1) in boxes.items():
+        inside = sum(1 for rx0, ry0, rx1, ry1 in rows
+                     if rx0 < x1 + KEEP_OUT_X_UM - 1e-3 and rx1 > x0 - KEEP_OUT_X_UM + 1e-3
+                     and ry0 < y1 + KEEP_OUT_Y_UM - 1e-3 and ry1 > y0 - KEEP_OUT_Y_UM + 1e-3)
+        if inside:
+            fail(f"{inside} rows enter the keep-out of {name}")
     print(f"macros: {len(macros)} placed, orientations {sorted({inst.getOrient() for inst in macros})}")
     return boxes
 
