@@ -1,6 +1,6 @@
-==============
+===============
 Nueces-MJU runs
-==============
+===============
 
 Each run that decided something is listed in the following table, with a
 record of its own. Slack is worst setup (WNS), total negative setup (TNS)
@@ -14,6 +14,7 @@ r01   synthesis, LANES 3/4/6    8ac966f      --     --    --     --       --    
 r02   RTL testbench, mutants    494e90d      --     --    --     --       --    --             r02_function
 r03   placement, before fix     d5526d5      -228   -563  --     --       --    11,435 cells   r03_placement
 r03   placement, repaired       d5526d5      +98    0     -12    --       --    17,953         r03_placement
+r04   detailed placement        9a98acb      +50.6  0     --     --       --    18,079         r04_detail
 ===== ========================= ============ ====== ===== ====== ======== ===== ============== =====================
 
 Areas of r01 include the 6,609 um2 of macros. The r03 rows ran on the

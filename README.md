@@ -20,7 +20,9 @@ Each figure names the run that produced it (see `runs/README.rst`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 850 MHz (1.176 ns), WNS at least 0 | +98 ps after placement (ideal clocks, estimate) | r03, d5526d5 |
+| Core clock, setup at SS | 850 MHz (1.176 ns), WNS at least 0 | +50.6 ps after detailed placement (ideal clocks, estimate) | r04, 9a98acb |
+| Macro input transition | 90 ps (for revision B) | 0 of 2,366 inputs above 90 ps | r04, 9a98acb |
+| SLVT share | at most 25% of cells | 12.8% after placement | r04, 9a98acb |
 | Hold at FF | WNS at least 0 | -12 ps before the clock tree | r03, d5526d5 |
 | Rows advanced per cycle (distinct prefixes) | at least 1.0 | 1.000 | r02, `test=workload`, 7ecc628 |
 | Pairs per cycle | at least 1.0 | 1.000 | r02, `test=workload`, 7ecc628 |
@@ -83,7 +85,8 @@ Closed: the specification, the interface and the design review table in
 whose eleven runs pass on the RTL with the three throughput figures met;
 mutants and coverage above their bars; the four-state check; the flow from
 synthesis through detailed placement on the designed floorplan, with 16
-scan chains, at a placed worst setup slack of +98 ps at SS.
+scan chains, at a worst setup slack of +50.6 ps at SS after detailed
+placement (run r04).
 
 Open: the clock tree, routing, GDS, every sign-off check that needs a routed
 database, power and IR drop, the scan shift simulation, insertion delay,
