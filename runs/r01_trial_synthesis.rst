@@ -1,6 +1,6 @@
-===============================================
+================================================
 Run r01: trial synthesis and the choice of LANES
-===============================================
+================================================
 
 The RTL at commit 8ac966f was synthesized three times with the flow's
 synthesis step (ORFS Yosys, ``flow/config.mk``, corner WC, LVT RVT SLVT,

@@ -1,6 +1,6 @@
-=============================================
+===============================================
 Run r02: testbench, coverage and mutants on RTL
-=============================================
+===============================================
 
 The sign-off command ran its function checks on the RTL at commit 494e90d
 (``LANES`` = 4 then) with ``signoff run signoff/mju.toml --only

@@ -43,16 +43,16 @@ The figures before and after the fix are compared in the following table.
 Slack is at SS with 5% derates and 35 ps of setup uncertainty, with ideal
 clocks and placement parasitics.
 
-====================== ===================== =========================
+====================== ======================= =========================
 Figure                 Before (gpl, no repair) After repair
-====================== ===================== =========================
-repair_design run time stalled (killed)       584 s
-worst setup slack      -228 ps               +98 ps
-total negative slack   -563 ps               0 ps
-buffers added                                4,861 in 2,777 nets
-cells resized                                3,240
-design area            11,435 um2 (cells)    17,953 um2, 60% of core
-====================== ===================== =========================
+====================== ======================= =========================
+repair_design run time stalled (killed)         584 s
+worst setup slack      -228 ps                 +98 ps
+total negative slack   -563 ps                 0 ps
+buffers added          none                    4,861 in 2,777 nets
+cells resized          none                    3,240
+design area            11,435 um2 (cells)      17,953 um2, 60% of core
+====================== ======================= =========================
 
 The worst paths after repair are these. ``pair_tvalid`` leads, at +98 ps,
 on the path from the reset synchronizer's second stage through the port
