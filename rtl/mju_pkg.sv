@@ -1,5 +1,5 @@
 // ============================================================================
-// mju_pkg.sv : Nueces-MJU shared sizes and field positions
+// mju_pkg.sv : Nueces-MJU common sizes and field positions
 // ============================================================================
 
 package mju_pkg;
