@@ -99,8 +99,10 @@ puts "cts: $bypassed root and delay buffers bypassed"
 # resistance and coupling down. The ring clock gets the same, since its
 # pin's driver alone gave its root a 134 ps transition. The rule covers M6
 # and M7 only: at double width on every layer, the via stacks down to the
-# buffer pins broke M5 spacing and the router never cleared them.
-create_ndr -name clock_trunk -spacing {M6:M7 *2} -width {M6:M7 *2}
+# buffer pins broke M5 spacing and the router never cleared them. The width
+# is three times the minimum, because the layout rules forbid an even
+# multiple on M6 and M7 (M6.W.3 at double width in run r14).
+create_ndr -name clock_trunk -spacing {M6:M7 *2} -width {M6:M7 *3}
 
 proc build_trunk {port trunk_name driver_name} {
   set block [ord::get_db_block]
@@ -445,6 +447,42 @@ for {set round 1} {$round <= 4} {incr round} {
     break
   }
 }
+
+# Upper tree nets
+# An upper net reaches buffers and gates spread over up to 100 um, and after
+# routing read 30 to 65 ps slower than on the estimate above (up to 138 ps
+# in run r14). Those above 45 ps on the estimate take the trunk's rule,
+# which cuts their wire resistance to a third and replaces the spacing rule
+# that the builder gives its root nets. Leaf nets keep the default rule, as
+# did the other upper nets: with all 94 upper nets on the rule, global
+# routing disabled it net by net to clear overflow.
+set upper_slew 45.0
+estimate_parasitics -placement
+set upper_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
+    continue
+  }
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set master [[[$iterm getInst] getMaster] getName]
+    if {![string match {BUF*} $master] && ![string match {ICG*} $master]} {
+      set worst -1.0
+      break
+    }
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  if {$worst > $upper_slew} {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+    puts [format "cts: %s on the trunk rule at %.1f ps" [$net getName] $worst]
+    incr upper_nets
+  }
+}
+puts "cts: $upper_nets upper tree nets on the trunk rule"
 
 # ----------------------------------------------------------------------------
 # Legal placement and reports

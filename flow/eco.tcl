@@ -43,12 +43,14 @@ global_route -start_incremental
 # The clock tree is final after its own stage, so nothing here edits a
 # clock net. Transition is repaired to 100 ps, the specification's margin
 # below its limit, and hold at FF and TT in both modes, with setup at SS
-# protected except on the scan ports (below).
+# protected except on the scan ports (below). The reroute that follows
+# moved hold by up to 8 ps (one endpoint at -2.8 ps after a 5 ps margin in
+# run r14), so hold is repaired to a 10 ps margin.
 repair_design -slew_margin 17 -cap_margin 10
 
 set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}]
 unset_dont_use $delay_cells
-repair_timing -hold -hold_margin 5 -max_buffer_percent 10
+repair_timing -hold -hold_margin 10 -max_buffer_percent 10
 
 # The functional constraints leave the scan ports false, so their hold is
 # repaired once more with those exceptions removed. Reading the shift
@@ -57,7 +59,7 @@ repair_timing -hold -hold_margin 5 -max_buffer_percent 10
 # here, which is not a real path, so setup is not protected in this step.
 unset_path_exceptions -setup -hold -from [get_ports {scan_in[*]}]
 unset_path_exceptions -setup -hold -to [get_ports {scan_out[*]}]
-repair_timing -hold -hold_margin 5 -max_buffer_percent 10 -allow_setup_violations
+repair_timing -hold -hold_margin 10 -max_buffer_percent 10 -allow_setup_violations
 source $flow_dir/timing.tcl
 set_dont_use $delay_cells
 

@@ -496,9 +496,12 @@ set work_resized [work_list "after resizing in place"]
 # 134 were over, and setup at SS fell from +26.1 ps to -12.7 ps.
 repair_design -slew_margin 5
 
+# The reroute of touched nets moved hold by up to 7 ps (one endpoint at
+# -4.7 ps after a 2 ps margin in run r14), so the repair keeps 8 ps
+set hold_repair_margin 8
 set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}]
 unset_dont_use $delay_cells
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
+repair_timing -hold -hold_margin $hold_repair_margin -max_buffer_percent 10
 
 # The scan ports are false in the functional constraints, so their hold is
 # repaired once more with those exceptions removed. Their 4 ns shift budget
@@ -506,7 +509,7 @@ repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
 # is not protected in this step.
 unset_path_exceptions -setup -hold -from [get_ports {scan_in[*]}]
 unset_path_exceptions -setup -hold -to [get_ports {scan_out[*]}]
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10 -allow_setup_violations
+repair_timing -hold -hold_margin $hold_repair_margin -max_buffer_percent 10 -allow_setup_violations
 read_sdc $root/constraints/mju_b_func.sdc
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]

@@ -45,6 +45,24 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $build/grt_congestion_timing.rpt
 estimate_parasitics -global_routing
 
+# Hold repair adds weak delay cells after the last transition repair, and
+# one of them (hold8336) drove its routed wire at 407 ps in run r14, so
+# transition is repaired once more on the new routes. That repair alone
+# left hold at -33.4 ps, so hold is repaired after it once more.
+report_check_types -max_slew -max_capacitance -violators -digits 1
+repair_design -slew_margin 17 -cap_margin 10
+unset_dont_use $delay_cells
+repair_timing -hold -hold_margin 5 -max_buffer_percent 30
+set_dont_use $delay_cells
+detailed_placement
+
+# After the incremental routes, upper clock nets ran on M4 and M5 at
+# minimum width, outside the clock layers (clknet_0_clk_regs at 120.9 ps),
+# while a full route of the same tree kept them on M6 and M7 (75.2 ps), so
+# the final guides come from one full route.
+global_route -congestion_iterations 100 -congestion_report_file $build/grt_congestion_final.rpt
+estimate_parasitics -global_routing
+
 # ----------------------------------------------------------------------------
 # Antennas
 # ----------------------------------------------------------------------------
@@ -57,6 +75,7 @@ report_worst_slack -max -digits 1
 report_tns -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -min -digits 1
+report_check_types -max_slew -max_capacitance -violators -digits 1
 report_design_area
 
 write_db $build/grt.odb
