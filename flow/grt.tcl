@@ -54,13 +54,9 @@ repair_design -slew_margin 17 -cap_margin 10
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 5 -max_buffer_percent 30
 set_dont_use $delay_cells
+global_route -start_incremental
 detailed_placement
-
-# After the incremental routes, upper clock nets ran on M4 and M5 at
-# minimum width, outside the clock layers (clknet_0_clk_regs at 120.9 ps),
-# while a full route of the same tree kept them on M6 and M7 (75.2 ps), so
-# the final guides come from one full route.
-global_route -congestion_iterations 100 -congestion_report_file $build/grt_congestion_final.rpt
+global_route -end_incremental -congestion_report_file $build/grt_congestion_slew.rpt
 estimate_parasitics -global_routing
 
 # ----------------------------------------------------------------------------
