@@ -140,18 +140,21 @@ four-state:
 	scripts/four_state.sh $(BUILD_DIR)/four_state
 
 # Everything from a clean checkout to GDS, then the sign-off command, which
-# writes its row of runs/signoff.csv, and the project's own checks, then
-# revision B's ECO, views and sign-off. Every check runs, and the target
+# writes its row of runs/signoff.csv, and the project's own checks. Revision
+# B's ECO, views and sign-off run beside them, logged to signoff_b.log,
+# since they need only A's final database. Every check runs, and the target
 # fails if any did.
 .PHONY: signoff
 signoff: gds views
 	@failed=""; \
+	{ $(MAKE) --no-print-directory views-b && signoff run signoff/mju_b.toml --record; } \
+	  > $(BUILD)/signoff_b.log 2>&1 & revision_b=$$!; \
 	signoff run signoff/mju.toml --record || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory targets    || failed="$$failed targets"; \
 	$(MAKE) --no-print-directory scan-shift || failed="$$failed scan-shift"; \
 	$(MAKE) --no-print-directory four-state || failed="$$failed four-state"; \
-	$(MAKE) --no-print-directory views-b    || failed="$$failed views-b"; \
-	signoff run signoff/mju_b.toml --record || failed="$$failed signoff-b"; \
+	wait $$revision_b || failed="$$failed revision-b"; \
+	tail -n 40 $(BUILD)/signoff_b.log; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every check passed"
 

@@ -880,8 +880,10 @@ parts are given in the following table.
      - A BUFx24 beside the ``clk`` pin drives the two roots near the
        centre of the sinks (about 100 um by 79 um from the core origin),
        one for the free registers and one for the clock gates. The trunk
-       has a non-default rule of double width and spacing. The ``ring_clk``
-       pin has a BUFx24 of its own in the same way.
+       has a non-default rule on M6 and M7 of three times the minimum width
+       and twice the spacing, since the layout rules forbid an even
+       multiple of the width. The ``ring_clk`` pin has a BUFx24 of its own
+       in the same way.
    * - Register tree
      - LVT buffers (BUFx4 to BUFx16f, level 0 BUFx24), sinks clustered by
        24 within 40 um, buffers at most 100 um apart, no dummy loads. The
@@ -889,7 +891,9 @@ parts are given in the following table.
        front of the clock gates are taken out.
    * - Inner nets
      - Every clock net that drives no register clock pin is routed on M6
-       and M7. Leaf nets use the signal layers.
+       and M7. Those above 45 ps at SS on the placement estimate, after
+       their drivers are upsized, take the trunk's rule. Leaf nets use the
+       signal layers.
    * - Clock gates
      - Each gate is tapped from the tree net whose SS arrival, plus
        0.15 ps per um of wire, is closest to the free registers' mean
