@@ -114,9 +114,9 @@ insertion delay defined as in Nueces-MJU specification, section 13.
 ============================== ============================ ============================ =======
 Figure                         SS                           FF                           Limit
 ============================== ============================ ============================ =======
-Insertion delay, slowest sink  338.3 ps (run r14)           234.3 ps (run r14)           350 ps
-Mean arrival at the registers  280.8 ps (run r14)           183.2 ps (run r14)           none
-Port skew about the mean       49.1 ps, worst corner (r14)  included at left             none
+Insertion delay, slowest sink  323.1 ps (run r15)           221.7 ps (run r15)           350 ps
+Mean arrival at the registers  283.5 ps (run r15)           186.1 ps (run r15)           none
+Port skew about the mean       35.9 ps, worst corner (r15)  included at left             none
 ============================== ============================ ============================ =======
 
 Because the budgets count from the mean arrival, the accelerator sees the
@@ -141,7 +141,7 @@ pair, at a pitch of 10.6 um. The 19 pairs, and thus 19 ``VDD`` and 19
 signals.
 
 At the workload the sign-off power check counts 96.6 mW, of which 80.1 mW
-is in the macros (run r14). The block's own static drop, measured from its M9
+is in the macros (run r15). The block's own static drop, measured from its M9
 pins, is given in the following table. The drop of the accelerator's grid
 down to these pins adds to it, so the 2% is shared between the two levels,
 and the accelerator's grid may drop at most the difference.
@@ -149,8 +149,8 @@ and the accelerator's grid may drop at most the difference.
 ======== ============================== ==============
 Rail     Drop from the M9 pins at SS    Limit
 ======== ============================== ==============
-``VDD``  0.94%, 5.93 mV (run r14)       2% (12.6 mV)
-``VSS``  0.93%, 5.88 mV (run r14)       2% (12.6 mV)
+``VDD``  0.94%, 5.93 mV (run r15)       2% (12.6 mV)
+``VSS``  0.93%, 5.88 mV (run r15)       2% (12.6 mV)
 ======== ============================== ==============
 
 ====================

@@ -26,6 +26,7 @@ r11   FIFO gap                  45a8a84      --     --    --     --       --    
 r12   grid and IR drop          45a8a84      +11.7  0     +5.0   0        --    --             r12_ir_drop
 r13   route (clean, cut off)    45a8a84      +26.5  0     -5.1   0        12    --             r13_clean_run
 r14   full run and sign-off     7f25459+     +24.8  0     -2.8   0        0     18,489         r14_signoff
+r15   full run and sign-off     35deb11+     +27.0  0     +7.3   0        0     18,598         r15_signoff
 ===== ========================= ============ ====== ===== ====== ======== ===== ============== =====================
 
 Areas of r01 include the 6,609 um2 of macros. The r03 rows ran on the
@@ -46,12 +47,15 @@ r07, and r12 from the global route stage with the new grid. The r13 figures were
 stage, whose run a machine restart ended, and its area was not read.
 The r14 figures are the sign-off command's (setup at SS, hold worst of
 every mode and corner, DRC as the router's markers; the deck found two),
-area as cells plus macros.
+area as cells plus macros. The r15 figures are read the same way (the
+deck found no marker).
 
 The picture ``layout_placed.png`` shows the repaired placement of r03 (cell
 and macro outlines only), and ``layout_routed.png`` the final database of
-r14 with its macros, clock wires and M8/M9 straps, both made by
-``scripts/layout_picture.py``. ``ir_vss.png`` is the VSS drop map of r14.
+r15 with its macros, clock wires and M8/M9 straps, both made by
+``scripts/layout_picture.py``. ``ir_vss.png`` is the VSS drop map of r15,
+made by ``scripts/ir_map.py``.
 
-``signoff.csv`` holds the main figures of the full sign-off run of r14, as
-written by ``signoff run signoff/mju.toml --record``.
+``signoff.csv`` holds the main figures of the full sign-off runs, as
+written by ``signoff run signoff/mju.toml --record`` (revision A, r15) and
+``signoff run signoff/mju_b.toml --record`` (revision B, r14).

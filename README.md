@@ -10,16 +10,14 @@ accelerator's 16-bit register ring. The block is one flat ASAP7 design with
 
 ![Layout](runs/layout_routed.png)
 
-Final layout of revision A (run r14): the 20 SRAM macros along the south,
+Final layout of revision A (run r15): the 20 SRAM macros along the south,
 east and north edges, the clock wires from the south-west corner, and the
 M8/M9 power mesh.
 
-The design is **not signed off**. The last full run (r14) ended with
-`SIGNOFF FAIL` for revision A on two DRC markers at the clock trunk, one
-hold endpoint 2.8 ps short at FF and 25 pins above the 120 ps transition
-limit. Revision B's ECO on that database ended with `SIGNOFF FAIL` on the
-same DRC markers, one hold endpoint 4.7 ps short at FF and 112 pins above
-its 90 ps limit. The open items are listed under Status.
+The design is **not signed off**. The last full run (r15) ended with
+`SIGNOFF FAIL` for revision A on three pins above the 120 ps transition
+limit at SS, with DRC, setup and hold met. The open items are listed
+under Status.
 
 ## Targets and results
 
@@ -28,26 +26,27 @@ commit it ran at. Revision B is the timing ECO on revision A's routed
 database, with 10 ps of hold uncertainty and a 90 ps transition limit.
 
 The targets and the measured results are given in the following table.
-Revision A's figures come from run r14 (`make signoff` from a clean
-checkout at commit 7f25459, its repair stage at 0efdbad, revision B's
-stage at b676a4c).
+Revision A's figures come from run r15 (`make signoff` from a clean
+checkout, started at commit 35deb11 and run from global route on at
+3e6e78e). Revision B's figures come from run r14 (commit b676a4c, on
+r14's revision A).
 
-| Target | Limit | Revision A (r14) | Revision B |
+| Target | Limit | Revision A (r15) | Revision B (r14) |
 |---|---|---|---|
-| Setup at SS, 850 MHz, 35 ps uncertainty | >= 0 | +24.8 ps | +30.0 ps |
-| Hold at SS, TT, FF (A 5 ps, B 10 ps uncertainty) | >= 0 | -2.8 ps at FF (1 endpoint), +10.5 TT, +17.1 SS | -4.7 ps at FF (1 endpoint), +2.5 TT, +14.0 SS |
-| Maximum transition, signal nets | A 120 ps, B 90 ps | 213.3 ps, 25 pins over at SS | 210.6 ps, 112 pins over at SS |
-| Insertion delay from the clk pin, SS | <= 350 ps | 338.3 ps | tree frozen from A |
-| Clock pin slew at TT | <= 60 ps | 43.5 ps | 43.6 ps |
-| Hold buffers | <= 10% of cell area | 1.90% | 2.02% |
-| SLVT share | <= 25% of cells | 1.36% | 1.94% |
-| Static IR drop per rail | <= 2% | VDD 0.94%, VSS 0.93% | 0.94% |
+| Setup at SS, 850 MHz, 35 ps uncertainty | >= 0 | +27.0 ps | +30.0 ps |
+| Hold at SS, TT, FF (A 5 ps, B 10 ps uncertainty) | >= 0 | +7.3 ps FF, +11.5 TT, +14.9 SS | -4.7 ps at FF (1 endpoint), +2.5 TT, +14.0 SS |
+| Maximum transition, signal nets | A 120 ps, B 90 ps | 156.5 ps, 3 pins over at SS | 210.6 ps, 112 pins over at SS |
+| Insertion delay from the clk pin, SS | <= 350 ps | 323.1 ps | tree frozen from A |
+| Clock pin slew at TT | <= 60 ps | 39.0 ps | 43.6 ps |
+| Hold buffers | <= 10% of cell area | 2.59% | 2.02% |
+| SLVT share | <= 25% of cells | 1.35% | 1.94% |
+| Static IR drop per rail | <= 2% | 0.94% (5.93 mV) | 0.94% |
 | Die area | <= 31,330 um2 | 31,325 um2 (201.42 x 155.52 um) | same outline |
 | Starting utilization | 54% +/- 1 | 53.99% | same |
 | Router markers | 0 | 0 | 0 |
-| DRC | no class beyond a stock block's | 2 M6.W.3 markers | the same 2 |
+| DRC | no class beyond a stock block's | no marker | 2 M6.W.3 markers (r14's trunk) |
 | Instances moved by the ECO | <= 3% | n/a | 21 of 84,973 (0.02%); 667 added, 56 resized, 1,392 swapped |
-| Cells | about 50,000 planned | 72,535 at synthesis, 84,306 placed | |
+| Cells | about 50,000 planned | 72,535 at synthesis, 85,381 placed | |
 | Sign-off | SIGNOFF PASS | SIGNOFF FAIL | SIGNOFF FAIL |
 
 The first estimate of about 50,000 cells was corrected to the trial
@@ -100,10 +99,11 @@ abstract, SPEF, Liberty models at SS, TT and FF, SDC by mode, in
 `build/mju/views/`). Revision B: `make eco-b views-b` into `build/mju_b/`.
 `make signoff` builds revision A from a clean checkout and runs `signoff
 run signoff/mju.toml --record` and the project's own checks (`make targets
-scan-shift four-state`). It then builds revision B (`make views-b`) and runs `signoff run
-signoff/mju_b.toml --record`. Through revision A's sign-off it took about
-2 h 25 min in run r14 on eight threads, most of it in the route and repair
-stages.
+scan-shift four-state`). Beside these it builds revision B (`make
+views-b`) and runs `signoff run signoff/mju_b.toml --record`, logged to
+`build/mju/signoff_b.log`. Through revision A's
+sign-off it takes about 2 h 40 min on eight threads (run r15), most of it
+in the route and repair stages.
 
 ## RTL freeze
 
@@ -116,16 +116,15 @@ reason are recorded in `runs/`. No RTL change has been made since.
 The design is not signed off. The items still open are listed in
 `signoff/pending` with their figures:
 
-- DRC: two M6.W.3 markers on the clk trunk near its driver, where the
-  trunk's rule gives M6 exactly twice the minimum width (run r11, r14).
-- Hold: -2.8 ps at FF on one staging macro input in both modes (run r09).
-- Transition: 25 pins above 120 ps at SS, worst 213.3 ps, on nets routed
-  again after the repair stage's transition repair (run r10).
-- Revision B (run r14): hold -4.7 ps at FF on one endpoint, 112 pins
-  above 90 ps at SS (worst 210.6 ps), and A's two DRC markers. Equivalence,
-  the frozen table and setup (+30.0 ps) pass, with 0.02% of instances
-  moved. Five clock nets of A's tree read 90 to 138 ps at SS before A's
-  repair stage, and B cannot change them.
+- Transition in revision A: 3 pins above 120 ps at SS (worst 156.5 ps) on
+  the net of a hold buffer that the repair stage added after its own
+  transition repair (run r15). DRC, setup and hold pass.
+- Revision B (run r14, on r14's revision A): hold -4.7 ps at FF on one
+  endpoint, 112 pins above 90 ps at SS (worst 210.6 ps), and r14's two
+  DRC markers on A's clock trunk. Equivalence, the frozen table and setup
+  (+30.0 ps) pass, with 0.02% of instances moved. On r15's revision A,
+  four upper clock nets still read 95 to 116 ps at SS after routing, and
+  B cannot change them (run r15).
 - Release 1.0 has not been made, because neither revision is signed off.
 
 The sign-off command is used as installed. No check of its own is
