@@ -244,8 +244,8 @@ one for one. Revision B's figures are given in the following table.
 ================================ ============== ==============================
 Figure                           Limit          Revision B
 ================================ ============== ==============================
-Worst setup slack at SS          0 ps or more   +30.0 ps (run r14)
-Worst hold slack at SS, TT, FF   0 ps or more   -4.7 ps at FF (run r14)
-Worst transition at SS           90 ps          210.6 ps (run r14)
-Instances changed by the ECO     3%             0.02% moved (run r14)
+Worst setup slack at SS          0 ps or more   +24.8 ps (run r15)
+Worst hold slack at SS, TT, FF   0 ps or more   -0.4 ps at FF (run r15)
+Worst transition at SS           90 ps          127.0 ps (run r15)
+Instances changed by the ECO     3%             0.03% moved (run r15)
 ================================ ============== ==============================

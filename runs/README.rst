@@ -58,4 +58,4 @@ made by ``scripts/ir_map.py``.
 
 ``signoff.csv`` holds the main figures of the full sign-off runs, as
 written by ``signoff run signoff/mju.toml --record`` (revision A, r15) and
-``signoff run signoff/mju_b.toml --record`` (revision B, r14).
+``signoff run signoff/mju_b.toml --record`` (revision B), both from r15.

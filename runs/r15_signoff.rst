@@ -169,9 +169,48 @@ The clock figures of the final database with its SPEF are given below::
    signal nets  86911:   923 from 90 to 120 ps,    1 above, worst 156.5 ps on net10966
    clock  nets    696:     4 from 90 to 120 ps,    0 above, worst 111.5 ps on clknet_0_clk_regs
 
-Not read
-========
+Revision B
+==========
 
-Revision B's stage and sign-off ran on this database beside A's checks.
-Their figures are not in this record yet, and the README keeps B's
-figures from run r14.
+Revision B's stage ran on this run's final database of A, beside A's
+checks. Its work list is given in the following table (``eco_b`` lines,
+hold at FF in the functional mode with B's 10 ps).
+
+=========================== ====== ====== ====== ======== ========
+Step                        Slew   Slew   Slew   Hold FF  Setup SS
+                            macro  scan   long   (ps)     (ps)
+=========================== ====== ====== ====== ======== ========
+A's database at B's limits  194    342    889    +2.9     +26.8
+after 1,357 Vt swaps        25     33     23     +2.8     +26.8
+after 31 in-place resizes   23     15     12     +2.8     +26.8
+after buffering             0      0      2      +8.0     +26.8
+=========================== ====== ====== ====== ======== ========
+
+A's 10 ps hold margin left no hold endpoint for B at the start (r14: -8.8
+ps). The stage added 1,224 cells, resized 68, swapped 1,350 and moved 24
+(0.03% of 85,643), with hold buffers at 3.18% of cell area and SLVT at
+1.88% of cells. The router ended with no marker, and the setup step read
+setup +25.0 ps at SS and hold +0.3 ps at FF on the routed wires.
+
+The sign-off command found hold at FF -0.4 ps on one endpoint in both
+modes (``u_left_normalizer.assembled_key[44]`` to
+``u_left_staging.entry_prefix[121]``/SI), and 123 pins above 90 ps at SS
+(worst 127.0 ps on ``_068167_/A``, r14: 112 pins, worst 210.6 ps). At TT
+and FF, 23 pins are over, the worst being clock buffer inputs of A's tree
+(``clkbuf_3_2_0_clk_regs/A`` 110.7 ps at TT), which B keeps frozen.
+
+The sign-off command's last line for revision B::
+
+   SIGNOFF FAIL mju_b (not signed off): 26 passed; failed: drc; open: slack, electrical; not applicable: antenna, rebuilt, levels, faults, record
+
+The drc check failed only because its pending row had nothing left to
+cover, and the row is removed. Setup was +24.8 ps at SS, hold +8.7 ps at
+TT and +18.3 ps at SS, and the IR drop 0.94%. Equivalence and the frozen
+table passed. The third start of ``make signoff`` (A's checks and all of
+B) took 5,753 s and failed on the two verdicts.
+
+The next steps are a transition repair after the hold repair in both
+repair stages, a hold fix on the one endpoint after the reroute, and an
+upper clock tree whose nets meet 90 ps after routing, for example a
+second level under ``clknet_0_clk_regs``, which drives eight buffers and a
+clock gate spread over the die.

@@ -16,8 +16,10 @@ M8/M9 power mesh.
 
 The design is **not signed off**. The last full run (r15) ended with
 `SIGNOFF FAIL` for revision A on three pins above the 120 ps transition
-limit at SS, with DRC, setup and hold met. The open items are listed
-under Status.
+limit at SS, with DRC, setup and hold met. Revision B's ECO on that
+database ended with `SIGNOFF FAIL` on one hold endpoint 0.4 ps short at FF
+and 123 pins above its 90 ps limit. The open items are listed under
+Status.
 
 ## Targets and results
 
@@ -28,24 +30,24 @@ database, with 10 ps of hold uncertainty and a 90 ps transition limit.
 The targets and the measured results are given in the following table.
 Revision A's figures come from run r15 (`make signoff` from a clean
 checkout, started at commit 35deb11 and run from global route on at
-3e6e78e). Revision B's figures come from run r14 (commit b676a4c, on
-r14's revision A).
+3e6e78e). Revision B's figures come from the same run, whose B stage and
+sign-off ran at commit e3a1dae on r15's revision A.
 
-| Target | Limit | Revision A (r15) | Revision B (r14) |
+| Target | Limit | Revision A (r15) | Revision B (r15) |
 |---|---|---|---|
-| Setup at SS, 850 MHz, 35 ps uncertainty | >= 0 | +27.0 ps | +30.0 ps |
-| Hold at SS, TT, FF (A 5 ps, B 10 ps uncertainty) | >= 0 | +7.3 ps FF, +11.5 TT, +14.9 SS | -4.7 ps at FF (1 endpoint), +2.5 TT, +14.0 SS |
-| Maximum transition, signal nets | A 120 ps, B 90 ps | 156.5 ps, 3 pins over at SS | 210.6 ps, 112 pins over at SS |
+| Setup at SS, 850 MHz, 35 ps uncertainty | >= 0 | +27.0 ps | +24.8 ps |
+| Hold at SS, TT, FF (A 5 ps, B 10 ps uncertainty) | >= 0 | +7.3 ps FF, +11.5 TT, +14.9 SS | -0.4 ps at FF (1 endpoint), +8.7 TT, +18.3 SS |
+| Maximum transition, signal nets | A 120 ps, B 90 ps | 156.5 ps, 3 pins over at SS | 127.0 ps, 123 pins over at SS, 23 at TT and FF |
 | Insertion delay from the clk pin, SS | <= 350 ps | 323.1 ps | tree frozen from A |
-| Clock pin slew at TT | <= 60 ps | 39.0 ps | 43.6 ps |
-| Hold buffers | <= 10% of cell area | 2.59% | 2.02% |
-| SLVT share | <= 25% of cells | 1.35% | 1.94% |
-| Static IR drop per rail | <= 2% | 0.94% (5.93 mV) | 0.94% |
+| Clock pin slew at TT | <= 60 ps | 39.0 ps | 42.6 ps |
+| Hold buffers | <= 10% of cell area | 2.59% | 3.18% |
+| SLVT share | <= 25% of cells | 1.35% | 1.88% |
+| Static IR drop per rail | <= 2% | 0.94% (5.93 mV) | 0.94% (5.93 mV) |
 | Die area | <= 31,330 um2 | 31,325 um2 (201.42 x 155.52 um) | same outline |
 | Starting utilization | 54% +/- 1 | 53.99% | same |
 | Router markers | 0 | 0 | 0 |
-| DRC | no class beyond a stock block's | no marker | 2 M6.W.3 markers (r14's trunk) |
-| Instances moved by the ECO | <= 3% | n/a | 21 of 84,973 (0.02%); 667 added, 56 resized, 1,392 swapped |
+| DRC | no class beyond a stock block's | no marker | no marker |
+| Instances moved by the ECO | <= 3% | n/a | 24 of 85,643 (0.03%); 1,224 added, 68 resized, 1,350 swapped |
 | Cells | about 50,000 planned | 72,535 at synthesis, 85,381 placed | |
 | Sign-off | SIGNOFF PASS | SIGNOFF FAIL | SIGNOFF FAIL |
 
@@ -119,12 +121,11 @@ The design is not signed off. The items still open are listed in
 - Transition in revision A: 3 pins above 120 ps at SS (worst 156.5 ps) on
   the net of a hold buffer that the repair stage added after its own
   transition repair (run r15). DRC, setup and hold pass.
-- Revision B (run r14, on r14's revision A): hold -4.7 ps at FF on one
-  endpoint, 112 pins above 90 ps at SS (worst 210.6 ps), and r14's two
-  DRC markers on A's clock trunk. Equivalence, the frozen table and setup
-  (+30.0 ps) pass, with 0.02% of instances moved. On r15's revision A,
-  four upper clock nets still read 95 to 116 ps at SS after routing, and
-  B cannot change them (run r15).
+- Revision B (run r15): hold -0.4 ps at FF on one endpoint, 123 pins
+  above 90 ps at SS (worst 127.0 ps) and 23 at TT and FF. Four upper clock
+  nets of A's tree read 95 to 116 ps at SS, and B cannot change them.
+  Equivalence, the frozen table, DRC and setup pass, with 0.03% of
+  instances moved.
 - Release 1.0 has not been made, because neither revision is signed off.
 
 The sign-off command is used as installed. No check of its own is
