@@ -61,6 +61,17 @@ unset_path_exceptions -setup -hold -from [get_ports {scan_in[*]}]
 unset_path_exceptions -setup -hold -to [get_ports {scan_out[*]}]
 repair_timing -hold -hold_margin 10 -max_buffer_percent 10 -allow_setup_violations
 source $flow_dir/timing.tcl
+
+# A delay cell that hold repair adds can drive a long net slowly (hold10967
+# at 156 ps in run r15, after this stage's transition repair), so transition
+# is repaired once more, and hold after it, as in the global route stage
+report_check_types -max_slew -max_capacitance -violators -digits 1
+repair_design -slew_margin 17 -cap_margin 10
+repair_timing -hold -hold_margin 10 -max_buffer_percent 10
+unset_path_exceptions -setup -hold -from [get_ports {scan_in[*]}]
+unset_path_exceptions -setup -hold -to [get_ports {scan_out[*]}]
+repair_timing -hold -hold_margin 10 -max_buffer_percent 10 -allow_setup_violations
+source $flow_dir/timing.tcl
 set_dont_use $delay_cells
 
 # Only new and resized cells move, so that the rest of the routing holds

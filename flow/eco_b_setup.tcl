@@ -131,6 +131,155 @@ for {set round 1} {$round <= 4 && [scene_slack slow max] < 0} {incr round} {
 puts "eco_b_setup: $swapped Vt swaps for setup"
 
 # ----------------------------------------------------------------------------
+# Transition on the routed wires
+# ----------------------------------------------------------------------------
+
+# Hold buffers added after the ECO's transition repair, and nets that came
+# out longer than their global route, read up to 127 ps at SS in run r15
+# (123 pins over 90 ps). Their drivers take the next faster flavor, which
+# keeps every wire. A swap that takes the driver's hold slack below 3 ps is
+# taken back. Two rounds allow RVT to go through LVT to SLVT.
+set slew_target 87.0
+proc slow_drivers {limit} {
+  set report $::build/eco_b_setup_slew.rpt
+  set_max_transition $limit [current_design]
+  report_check_types -max_slew -scenes slow -violators -digits 1 > $report
+  set file [open $report]
+  set drivers {}
+  foreach line [split [read $file] "\n"] {
+    if {![regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL"} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    set driver [$net getFirstOutput]
+    if {[$net getSigType] ne "CLOCK" && $driver ne "NULL"} {
+      dict set drivers [[$driver getInst] getName] $name
+    }
+  }
+  close $file
+  return $drivers
+}
+
+set slew_swaps 0
+foreach round {1 2} {
+  dict for {name load} [slow_drivers $slew_target] {
+    set inst [$block findInst $name]
+    if {[[$inst getMaster] isBlock] || [clock_cell $inst]} {
+      continue
+    }
+    set master [$inst getMaster]
+    set flavor [flavor_of $master]
+    if {![dict exists $faster $flavor]} {
+      continue
+    }
+    set twin [$db findMaster [regsub {_(R|L|SL)$} [$master getName] _[dict get $faster $flavor]]]
+    if {$twin eq "NULL"} {
+      continue
+    }
+    set before_hold [hold_slack $inst]
+    $inst swapMaster $twin
+    if {[hold_slack $inst] < min($before_hold, 3.0)} {
+      $inst swapMaster $master
+      puts "eco_b_setup: $name [$master getName] kept, for hold"
+      continue
+    }
+    puts "eco_b_setup: $name [$master getName] to [$twin getName] for $load"
+    incr slew_swaps
+  }
+}
+read_sdc $root/constraints/mju_b_func.sdc
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+puts "eco_b_setup: $slew_swaps Vt swaps for transition"
+report_slacks "transition"
+
+# ----------------------------------------------------------------------------
+# Hold on the routed wires
+# ----------------------------------------------------------------------------
+
+# The reroute moves hold by a few ps, and sign-off read 0.7 ps less than this
+# stage in run r15 (-0.4 ps at FF on one endpoint). Endpoints below 3 ps at
+# TT or FF get the cells of their path, launching register included, one
+# flavor slower where setup at SS keeps 30 ps and the cell's own net stays
+# under the transition target.
+set slower {SL L L R}
+set hold_swaps 0
+set hold_paths {}
+foreach path [find_timing_paths -path_delay min -sort_by_slack -group_path_count 200 \
+    -endpoint_path_count 1 -slack_max 3.0 -scenes {fast typical}] {
+  set cells {}
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] eq "output"} {
+      lappend cells [get_full_name [get_cells -of_objects $pin]]
+    }
+  }
+  set iterm [sta::sta_to_db_pin [get_property $path endpoint]]
+  if {$iterm ne "NULL"} {
+    lappend hold_paths [$iterm getName] $cells
+  }
+}
+
+proc endpoint_hold {name} {
+  return [get_property [sta::find_pin $name] slack_min]
+}
+
+foreach {endpoint cells} $hold_paths {
+  foreach name $cells {
+    if {[endpoint_hold $endpoint] >= 3.0} {
+      break
+    }
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [clock_cell $inst]} {
+      continue
+    }
+    set master [$inst getMaster]
+    set flavor [flavor_of $master]
+    if {![dict exists $slower $flavor]} {
+      continue
+    }
+    set twin [$db findMaster [regsub {_(R|L|SL)$} [$master getName] _[dict get $slower $flavor]]]
+    if {$twin eq "NULL"} {
+      continue
+    }
+    set before_hold [endpoint_hold $endpoint]
+    $inst swapMaster $twin
+    set setup 1e9
+    set slew 0.0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set pin [sta::find_pin [$iterm getName]]
+      set setup [expr {min($setup, [get_property $pin slack_max])}]
+      if {[$iterm isOutputSignal]} {
+        foreach load [[$iterm getNet] getITerms] {
+          set slew [expr {max($slew, [get_property [sta::find_pin [$load getName]] slew_max])}]
+        }
+      }
+    }
+    if {$setup < 30.0 || $slew > $slew_target || [endpoint_hold $endpoint] <= $before_hold} {
+      $inst swapMaster $master
+      continue
+    }
+    puts [format "eco_b_setup: %s %s to %s for hold at %s, %.1f to %.1f ps" $name [$master getName] \
+      [$twin getName] $endpoint $before_hold [endpoint_hold $endpoint]]
+    incr hold_swaps
+  }
+}
+puts "eco_b_setup: $hold_swaps Vt swaps for hold"
+report_slacks "hold"
+report_check_types -max_slew -scenes slow -violators -digits 1
+
+# ----------------------------------------------------------------------------
 # Final database
 # ----------------------------------------------------------------------------
 
