@@ -100,8 +100,9 @@ for {set round 1} {$round <= 4 && [scene_slack slow max] < 0} {incr round} {
   foreach path $paths {
     foreach point [get_property $path points] {
       set pin [get_property $point pin]
-      if {[get_property $pin direction] eq "output"} {
-        lappend names [get_full_name [get_cells -of_objects $pin]]
+      set iterm [sta::sta_to_db_pin $pin]
+      if {[get_property $pin direction] eq "output" && $iterm ne "NULL"} {
+        lappend names [[$iterm getInst] getName]
       }
     }
   }
@@ -218,8 +219,9 @@ foreach path [find_timing_paths -path_delay min -sort_by_slack -group_path_count
   set cells {}
   foreach point [get_property $path points] {
     set pin [get_property $point pin]
-    if {[get_property $pin direction] eq "output"} {
-      lappend cells [get_full_name [get_cells -of_objects $pin]]
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[get_property $pin direction] eq "output" && $iterm ne "NULL"} {
+      lappend cells [[$iterm getInst] getName]
     }
   }
   set iterm [sta::sta_to_db_pin [get_property $path endpoint]]
@@ -252,21 +254,28 @@ foreach {endpoint cells} $hold_paths {
     }
     set before_hold [endpoint_hold $endpoint]
     $inst swapMaster $twin
+
+    # A register's own inputs see only its slightly longer setup time
     set setup 1e9
+    set input_setup 1e9
     set slew 0.0
     foreach iterm [$inst getITerms] {
       if {[$iterm getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL"} {
         continue
       }
       set pin [sta::find_pin [$iterm getName]]
-      set setup [expr {min($setup, [get_property $pin slack_max])}]
       if {[$iterm isOutputSignal]} {
+        set setup [expr {min($setup, [get_property $pin slack_max])}]
         foreach load [[$iterm getNet] getITerms] {
           set slew [expr {max($slew, [get_property [sta::find_pin [$load getName]] slew_max])}]
         }
+      } else {
+        set input_setup [expr {min($input_setup, [get_property $pin slack_max])}]
       }
     }
-    if {$setup < 30.0 || $slew > $slew_target || [endpoint_hold $endpoint] <= $before_hold} {
+    if {$setup < 30.0 || $input_setup < 5.0 || $slew > $slew_target || [endpoint_hold $endpoint] <= $before_hold} {
+      puts [format "eco_b_setup: %s kept for %s, setup %.1f and %.1f ps, %.1f ps, hold %.1f to %.1f ps" \
+        $name $endpoint $setup $input_setup $slew $before_hold [endpoint_hold $endpoint]]
       $inst swapMaster $master
       continue
     }
