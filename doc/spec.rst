@@ -877,13 +877,13 @@ parts are given in the following table.
    * - Part
      - Build
    * - Trunk
-     - A BUFx24 a third of the way from the ``clk`` pin to the roots
-       drives the roots near the centre of the sinks (about 100 um by
-       79 um from the core origin), one for the free registers and one for
-       the clock gates. The pin's net and the trunk have a non-default rule
-       on M6 and M7 of three times the minimum width and twice the spacing,
+     - A BUFx24 beside the ``clk`` pin drives a second BUFx24 halfway to
+       the roots, which drives the roots near the centre of the sinks
+       (about 100 um by 79 um from the core origin), for the free registers
+       and for the clock gates. Both trunk nets have a non-default rule on
+       M6 and M7 of three times the minimum width and twice the spacing,
        since the layout rules forbid an even multiple of the width. The
-       ``ring_clk`` pin has a BUFx24 of its own in the same way.
+       ``ring_clk`` pin has two BUFx24 of its own in the same way.
    * - Register tree
      - LVT buffers (BUFx4 to BUFx16f, level 0 BUFx24), sinks clustered by
        24 within 40 um, buffers at most 100 um apart, no dummy loads. The

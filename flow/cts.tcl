@@ -94,30 +94,34 @@ puts "cts: $bypassed root and delay buffers bypassed"
 # ----------------------------------------------------------------------------
 
 # The roots of the register tree and of the clock gates' tree sit near the
-# centre of the sinks, about 170 um from the corner pin. A BUFx24 a third of
-# the way there drives the rest of that wire on M6 and M7, with wide wires
-# and double spacing to keep resistance and coupling down. Placed at the pin,
-# it left 95 ps at its loads after routing in run r15, over revision B's
-# limit, and a second buffer halfway would add a stage to every sink. The
-# ring clock gets the same, since its pin's driver alone gave its root a
-# 134 ps transition. The rule covers M6 and M7 only: at double width on every
-# layer, the via stacks down to the buffer pins broke M5 spacing and the
-# router never cleared them. The width is three times the minimum, because
-# the layout rules forbid an even multiple on M6 and M7 (M6.W.3 at double
-# width in run r14).
+# centre of the sinks, about 170 um from the corner pin. A BUFx24 beside the
+# pin drives that wire on M6 and M7, with wide wires and double spacing to
+# keep resistance and coupling down, and a second BUFx24 halfway drives the
+# roots. With the pin's buffer alone the roots saw 95 ps after routing in
+# run r15, over revision B's limit. With one buffer a third of the way and
+# none at the pin, the pin's own driver took 29 ps to reach it and the
+# gated registers came 30 ps later on the estimate. The ring clock gets the
+# same, since its pin's driver alone gave its root a 134 ps transition. The
+# rule covers M6 and M7 only: at double width on every layer, the via stacks
+# down to the buffer pins broke M5 spacing and the router never cleared
+# them. The width is three times the minimum, because the layout rules
+# forbid an even multiple on M6 and M7 (M6.W.3 at double width in run r14).
 create_ndr -name clock_trunk -spacing {M6:M7 *2} -width {M6:M7 *3}
 
 proc build_trunk {port trunk_name driver_name} {
   set block [ord::get_db_block]
+  set buffer    [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
   set port_net  [$block findNet $port]
+  set entry_net [odb::dbNet_create $block ${trunk_name}_entry]
   set trunk_net [odb::dbNet_create $block $trunk_name]
+  $entry_net setSigType CLOCK
   $trunk_net setSigType CLOCK
   foreach iterm [$port_net getITerms] {
     $iterm disconnect
     $iterm connect $trunk_net
   }
 
-  # A third of the way from the pin to the centre of the loads
+  # Centre of the roots
   set load_x 0.0
   set load_y 0.0
   set loads [lmap iterm [$trunk_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
@@ -126,38 +130,39 @@ proc build_trunk {port trunk_name driver_name} {
     set load_x [expr {$load_x + double($x) / [llength $loads]}]
     set load_y [expr {$load_y + double($y) / [llength $loads]}]
   }
+
   set pin_box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
-  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set driver [odb::dbInst_create $block $buffer $driver_name]
+  $driver setLocation [expr {[$pin_box xMin] + 1000}] [expr {[$pin_box yMax] + 1000}]
+  $driver setPlacementStatus PLACED
+  [$driver findITerm A] connect $port_net
+  [$driver findITerm Y] connect $entry_net
 
-  set x [expr {round($pin_x + ($load_x - $pin_x) / 3)}]
-  set y [expr {round($pin_y + ($load_y - $pin_y) / 3)}]
-
-  # Off the macro row, on the side of the core
+  # Halfway, off the macro row on the side of the core
+  lassign [$driver getLocation] driver_x driver_y
+  set x [expr {round(($driver_x + $load_x) / 2)}]
+  set y [expr {round(($driver_y + $load_y) / 2)}]
   foreach inst [$block getInsts] {
     set box [$inst getBBox]
     if {[[$inst getMaster] isBlock] && $x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
       set y [expr {$load_y > $y ? [$box yMax] + 1000 : [$box yMin] - 2000}]
     }
   }
-
-  set driver [odb::dbInst_create $block [[ord::get_db] findMaster BUFx24_ASAP7_75t_L] $driver_name]
-  $driver setLocation $x $y
-  $driver setPlacementStatus PLACED
-  [$driver findITerm A] connect $port_net
-  [$driver findITerm Y] connect $trunk_net
+  set repeater [odb::dbInst_create $block $buffer ${driver_name}_repeater]
+  $repeater setLocation $x $y
+  $repeater setPlacementStatus PLACED
+  [$repeater findITerm A] connect $entry_net
+  [$repeater findITerm Y] connect $trunk_net
+  assign_ndr -ndr clock_trunk -net ${trunk_name}_entry
   assign_ndr -ndr clock_trunk -net $trunk_name
-  assign_ndr -ndr clock_trunk -net $port
 
-  lassign [$driver getLocation] driver_x driver_y
-  foreach iterm [$trunk_net getITerms] {
-    if {[$iterm isInputSignal]} {
-      set inst [$iterm getInst]
-      lassign [$inst getLocation] x y
-      puts [format "cts: %s trunk from %.1f %.1f um to %s (%s) at %.1f %.1f um" $port \
-        [expr {$driver_x / 1000.0}] [expr {$driver_y / 1000.0}] \
-        [$inst getName] [[$inst getMaster] getName] [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
-    }
+  foreach iterm $loads {
+    set inst [$iterm getInst]
+    lassign [$inst getLocation] x y
+    puts [format "cts: %s trunk from %.1f %.1f um through %.1f %.1f um to %s (%s) at %.1f %.1f um" $port \
+      [expr {$driver_x / 1000.0}] [expr {$driver_y / 1000.0}] \
+      [expr {[lindex [$repeater getLocation] 0] / 1000.0}] [expr {[lindex [$repeater getLocation] 1] / 1000.0}] \
+      [$inst getName] [[$inst getMaster] getName] [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
   }
 }
 
@@ -273,7 +278,7 @@ proc tap_clock_gates {} {
     set best ""
     foreach candidate $clock_tree {
       lassign $candidate net arrival x y
-      if {[$net getName] eq "clknet_trunk"} {
+      if {[string match clknet_trunk* [$net getName]]} {
         continue
       }
       set distance [expr {(abs($x - $gate_x) + abs($y - $gate_y)) / 1000.0}]
@@ -446,7 +451,7 @@ proc size_clock_drivers {slew_target} {
     estimate_parasitics -placement
     set resized 0
     foreach net [$block getNets] {
-      if {[$net getSigType] ne "CLOCK" || [$net getName] in {clknet_trunk clknet_ring_trunk}} {
+      if {[$net getSigType] ne "CLOCK" || [string match clknet_*trunk* [$net getName]]} {
         continue
       }
       set driver [$net getFirstOutput]
@@ -565,7 +570,7 @@ proc split_driver {net loads} {
 estimate_parasitics -placement
 set splits {}
 foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" || [$net getName] in {clknet_trunk clknet_ring_trunk}} {
+  if {[$net getSigType] ne "CLOCK" || [string match clknet_*trunk* [$net getName]]} {
     continue
   }
   set driver [$net getFirstOutput]
@@ -587,10 +592,9 @@ foreach {net loads} $splits {
   split_driver $net $loads
 }
 
-# The split nets arrive earlier, so the gates are tapped again, and the
-# drivers that feed the clones are sized once more
-tap_clock_gates
-remove_unloaded_buffers
+# The drivers that feed the clones are sized once more. Tapping the gates
+# again here gained nothing on the slowest sink (329.3 against 329.5 ps on
+# the estimate) and cost 3 ps of setup.
 size_clock_drivers 60.0
 
 # Upper tree nets
