@@ -103,10 +103,10 @@ the clocks are bounded to 1,176 ps without a hold check in both modes.
 
 ``clk`` enters at the south-west corner and ``ring_clk`` on the south edge
 among the ring pins, both on M7. Each pin drives one ``BUFx24_ASAP7_75t_L``
-beside it, and a second one halfway to the root of its tree drives the rest
-of the trunk to that root near the centre of its sinks. Both trunk nets are
-three times the minimum width with twice the spacing. The inner nets of both trees are routed on M6 and M7 (run
-r08), and the port registers get no intentional skew.
+beside it, which drives a trunk of three times the minimum width and twice
+the spacing to the root of its tree near the centre of its sinks. The inner nets of both trees are
+routed on M6 and M7 (run r08), and the port registers get no intentional
+skew.
 
 The ``clk`` figures of the tree are given in the following table, with the
 insertion delay defined as in Nueces-MJU specification, section 13.

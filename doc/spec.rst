@@ -877,13 +877,13 @@ parts are given in the following table.
    * - Part
      - Build
    * - Trunk
-     - A BUFx24 beside the ``clk`` pin drives a second BUFx24 halfway to
-       the roots, which drives the roots near the centre of the sinks
-       (about 100 um by 79 um from the core origin), for the free registers
-       and for the clock gates. Both trunk nets have a non-default rule on
-       M6 and M7 of three times the minimum width and twice the spacing,
-       since the layout rules forbid an even multiple of the width. The
-       ``ring_clk`` pin has two BUFx24 of its own in the same way.
+     - A BUFx24 beside the ``clk`` pin drives the two roots near the
+       centre of the sinks (about 100 um by 79 um from the core origin),
+       one for the free registers and one for the clock gates. The trunk
+       has a non-default rule on M6 and M7 of three times the minimum width
+       and twice the spacing, since the layout rules forbid an even
+       multiple of the width. The ``ring_clk`` pin has a BUFx24 of its own
+       in the same way.
    * - Register tree
      - LVT buffers (BUFx4 to BUFx16f, level 0 BUFx24), sinks clustered by
        24 within 40 um, buffers at most 100 um apart, no dummy loads. The
@@ -891,10 +891,8 @@ parts are given in the following table.
        front of the clock gates are taken out.
    * - Inner nets
      - Every clock net that drives no register clock pin is routed on M6
-       and M7. A BUFx24 whose buffer and gate loads still see more than
-       55 ps at SS on the placement estimate is cloned, each copy driving
-       half of the loads from their centre, so the depth stays the same.
-       Nets above 45 ps after that take the trunk's rule. Leaf nets use the
+       and M7. Those above 45 ps at SS on the placement estimate, after
+       their drivers are upsized, take the trunk's rule. Leaf nets use the
        signal layers.
    * - Clock gates
      - Each gate is tapped from the tree net whose SS arrival, plus

@@ -94,75 +94,43 @@ puts "cts: $bypassed root and delay buffers bypassed"
 # ----------------------------------------------------------------------------
 
 # The roots of the register tree and of the clock gates' tree sit near the
-# centre of the sinks, about 170 um from the corner pin. A BUFx24 beside the
-# pin drives that wire on M6 and M7, with wide wires and double spacing to
-# keep resistance and coupling down, and a second BUFx24 halfway drives the
-# roots. With the pin's buffer alone the roots saw 95 ps after routing in
-# run r15, over revision B's limit. With one buffer a third of the way and
-# none at the pin, the pin's own driver took 29 ps to reach it and the
-# gated registers came 30 ps later on the estimate. The ring clock gets the
-# same, since its pin's driver alone gave its root a 134 ps transition. The
-# rule covers M6 and M7 only: at double width on every layer, the via stacks
-# down to the buffer pins broke M5 spacing and the router never cleared
-# them. The width is three times the minimum, because the layout rules
-# forbid an even multiple on M6 and M7 (M6.W.3 at double width in run r14).
+# centre of the sinks, about 150 um from the corner pin. A BUFx24 at the pin
+# drives that wire on M6 and M7, with double width and spacing to keep its
+# resistance and coupling down. The ring clock gets the same, since its
+# pin's driver alone gave its root a 134 ps transition. The rule covers M6
+# and M7 only: at double width on every layer, the via stacks down to the
+# buffer pins broke M5 spacing and the router never cleared them. The width
+# is three times the minimum, because the layout rules forbid an even
+# multiple on M6 and M7 (M6.W.3 at double width in run r14).
 create_ndr -name clock_trunk -spacing {M6:M7 *2} -width {M6:M7 *3}
 
 proc build_trunk {port trunk_name driver_name} {
   set block [ord::get_db_block]
-  set buffer    [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
   set port_net  [$block findNet $port]
-  set entry_net [odb::dbNet_create $block ${trunk_name}_entry]
   set trunk_net [odb::dbNet_create $block $trunk_name]
-  $entry_net setSigType CLOCK
   $trunk_net setSigType CLOCK
   foreach iterm [$port_net getITerms] {
     $iterm disconnect
     $iterm connect $trunk_net
   }
 
-  # Centre of the roots
-  set load_x 0.0
-  set load_y 0.0
-  set loads [lmap iterm [$trunk_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-  foreach iterm $loads {
-    lassign [[$iterm getInst] getLocation] x y
-    set load_x [expr {$load_x + double($x) / [llength $loads]}]
-    set load_y [expr {$load_y + double($y) / [llength $loads]}]
-  }
-
+  set driver [odb::dbInst_create $block [[ord::get_db] findMaster BUFx24_ASAP7_75t_L] $driver_name]
   set pin_box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
-  set driver [odb::dbInst_create $block $buffer $driver_name]
   $driver setLocation [expr {[$pin_box xMin] + 1000}] [expr {[$pin_box yMax] + 1000}]
   $driver setPlacementStatus PLACED
   [$driver findITerm A] connect $port_net
-  [$driver findITerm Y] connect $entry_net
-
-  # Halfway, off the macro row on the side of the core
-  lassign [$driver getLocation] driver_x driver_y
-  set x [expr {round(($driver_x + $load_x) / 2)}]
-  set y [expr {round(($driver_y + $load_y) / 2)}]
-  foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    if {[[$inst getMaster] isBlock] && $x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
-      set y [expr {$load_y > $y ? [$box yMax] + 1000 : [$box yMin] - 2000}]
-    }
-  }
-  set repeater [odb::dbInst_create $block $buffer ${driver_name}_repeater]
-  $repeater setLocation $x $y
-  $repeater setPlacementStatus PLACED
-  [$repeater findITerm A] connect $entry_net
-  [$repeater findITerm Y] connect $trunk_net
-  assign_ndr -ndr clock_trunk -net ${trunk_name}_entry
+  [$driver findITerm Y] connect $trunk_net
   assign_ndr -ndr clock_trunk -net $trunk_name
 
-  foreach iterm $loads {
-    set inst [$iterm getInst]
-    lassign [$inst getLocation] x y
-    puts [format "cts: %s trunk from %.1f %.1f um through %.1f %.1f um to %s (%s) at %.1f %.1f um" $port \
-      [expr {$driver_x / 1000.0}] [expr {$driver_y / 1000.0}] \
-      [expr {[lindex [$repeater getLocation] 0] / 1000.0}] [expr {[lindex [$repeater getLocation] 1] / 1000.0}] \
-      [$inst getName] [[$inst getMaster] getName] [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+  lassign [$driver getLocation] driver_x driver_y
+  foreach iterm [$trunk_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set inst [$iterm getInst]
+      lassign [$inst getLocation] x y
+      puts [format "cts: %s trunk from %.1f %.1f um to %s (%s) at %.1f %.1f um" $port \
+        [expr {$driver_x / 1000.0}] [expr {$driver_y / 1000.0}] \
+        [$inst getName] [[$inst getMaster] getName] [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+    }
   }
 }
 
@@ -278,7 +246,7 @@ proc tap_clock_gates {} {
     set best ""
     foreach candidate $clock_tree {
       lassign $candidate net arrival x y
-      if {[string match clknet_trunk* [$net getName]]} {
+      if {[$net getName] eq "clknet_trunk"} {
         continue
       }
       set distance [expr {(abs($x - $gate_x) + abs($y - $gate_y)) / 1000.0}]
@@ -299,33 +267,28 @@ proc tap_clock_gates {} {
 tap_clock_gates
 
 # Tree buffers that the gates left without loads
-proc remove_unloaded_buffers {} {
-  set block [ord::get_db_block]
-  set removed 1
-  while {$removed} {
-    set removed 0
-    foreach inst [$block getInsts] {
-      if {![string match BUF* [[$inst getMaster] getName]]} {
-        continue
-      }
-      set output [[$inst findITerm Y] getNet]
-      if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} {
-        continue
-      }
-      set loads [lmap iterm [$output getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-      if {![llength $loads]} {
-        puts "cts: [$inst getName] has no loads left and is removed"
-        [$inst findITerm A] disconnect
-        [$inst findITerm Y] disconnect
-        odb::dbInst_destroy $inst
-        odb::dbNet_destroy $output
-        set removed 1
-      }
+set removed 1
+while {$removed} {
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} {
+      continue
+    }
+    set loads [lmap iterm [$output getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {![llength $loads]} {
+      puts "cts: [$inst getName] has no loads left and is removed"
+      [$inst findITerm A] disconnect
+      [$inst findITerm Y] disconnect
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+      set removed 1
     }
   }
 }
-
-remove_unloaded_buffers
 
 # ----------------------------------------------------------------------------
 # Macro clock pins back on the tree
@@ -442,160 +405,48 @@ tap_clock_gates
 # than on this estimate. Upsizing loads the net above, hence the rounds.
 # The two trunk nets are left out, since their rule halves the resistance
 # that the estimate assumes.
+set slew_target 60.0
 set buffer_sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set gate_sizes   {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
 
-proc size_clock_drivers {slew_target} {
-  set block [ord::get_db_block]
-  for {set round 1} {$round <= 4} {incr round} {
-    estimate_parasitics -placement
-    set resized 0
-    foreach net [$block getNets] {
-      if {[$net getSigType] ne "CLOCK" || [string match clknet_*trunk* [$net getName]]} {
-        continue
-      }
-      set driver [$net getFirstOutput]
-      if {$driver eq "NULL"} {
-        continue
-      }
-      set worst 0.0
-      foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-          set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-          set worst [expr {max($worst, [get_property $pin slew_max])}]
-        }
-      }
-      if {$worst <= $slew_target} {
-        continue
-      }
-      set inst [$driver getInst]
-      set master [[$inst getMaster] getName]
-      set sizes [expr {[string match ICG* $master] ? $::gate_sizes : $::buffer_sizes}]
-      set next [expr {[lsearch $sizes $master] + 1}]
-      if {$next > 0 && $next < [llength $sizes]} {
-        replace_cell [$inst getName] [lindex $sizes $next]
-      } else {
-        puts [format "cts: %s keeps %s at %.1f ps" [$net getName] $master $worst]
-        continue
-      }
-      incr resized
-    }
-    puts "cts: round $round upsized $resized clock drivers"
-    if {!$resized} {
-      break
-    }
-  }
-}
-
-size_clock_drivers 60.0
-
-# ----------------------------------------------------------------------------
-# Upper nets split
-# ----------------------------------------------------------------------------
-
-# Four upper nets kept their BUFx24 and still read 72 to 94 ps here, and 100
-# to 112 ps after routing in run r15 (clknet_0_clk_regs with eight buffers
-# and a gate over 140 by 85 um, the ring root with 16 buffers). Such a net's
-# driver is cloned: its loads are split at the median along the longer side
-# of their spread, and each half gets its own BUFx24 at its centre, fed from
-# the same input. The tree keeps its depth, so no sink is delayed.
-set split_slew 55.0
-set split_count 0
-
-proc upper_net {net} {
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
+for {set round 1} {$round <= 4} {incr round} {
+  estimate_parasitics -placement
+  set resized 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getName] in {clknet_trunk clknet_ring_trunk}} {
       continue
     }
-    set master [[[$iterm getInst] getMaster] getName]
-    if {![string match {BUF*} $master] && ![string match {ICG*} $master]} {
-      return {}
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
     }
-    lappend loads $iterm
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+      }
+    }
+    if {$worst <= $slew_target} {
+      continue
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    set sizes [expr {[string match ICG* $master] ? $gate_sizes : $buffer_sizes}]
+    set next [expr {[lsearch $sizes $master] + 1}]
+    if {$next > 0 && $next < [llength $sizes]} {
+      replace_cell [$inst getName] [lindex $sizes $next]
+    } else {
+      puts [format "cts: %s keeps %s at %.1f ps" [$net getName] $master $worst]
+      continue
+    }
+    incr resized
   }
-  return $loads
-}
-
-proc worst_load_slew {loads} {
-  set worst 0.0
-  foreach iterm $loads {
-    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-    set worst [expr {max($worst, [get_property $pin slew_max])}]
-  }
-  return $worst
-}
-
-proc centre {iterms} {
-  set x 0.0
-  set y 0.0
-  foreach iterm $iterms {
-    lassign [[$iterm getInst] getLocation] load_x load_y
-    set x [expr {$x + double($load_x) / [llength $iterms]}]
-    set y [expr {$y + double($load_y) / [llength $iterms]}]
-  }
-  return [list [expr {round($x)}] [expr {round($y)}]]
-}
-
-proc split_driver {net loads} {
-  set block [ord::get_db_block]
-  set driver [[$net getFirstOutput] getInst]
-
-  set points [lmap iterm $loads {list $iterm {*}[[$iterm getInst] getLocation]}]
-  set xs [lmap point $points {lindex $point 1}]
-  set ys [lmap point $points {lindex $point 2}]
-  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
-                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
-  set sorted [lmap point [lsort -integer -index $axis $points] {lindex $point 0}]
-  set half [expr {[llength $sorted] / 2}]
-  set first  [lrange $sorted 0 [expr {$half - 1}]]
-  set second [lrange $sorted $half end]
-
-  set index [incr ::split_count]
-  set clone_net [odb::dbNet_create $block clknet_split_$index]
-  $clone_net setSigType CLOCK
-  set clone [odb::dbInst_create $block [$driver getMaster] clkbuf_split_$index]
-  [$clone findITerm A] connect [[$driver findITerm A] getNet]
-  [$clone findITerm Y] connect $clone_net
-  foreach iterm $second {
-    $iterm disconnect
-    $iterm connect $clone_net
-  }
-  $driver setLocation {*}[centre $first]
-  $clone setLocation {*}[centre $second]
-  $clone setPlacementStatus PLACED
-  puts [format "cts: %s split, %d loads stay, %d go to %s" [$net getName] [llength $first] [llength $second] [$clone getName]]
-}
-
-estimate_parasitics -placement
-set splits {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" || [string match clknet_*trunk* [$net getName]]} {
-    continue
-  }
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne "BUFx24_ASAP7_75t_L"} {
-    continue
-  }
-  # A clock gate's output is left whole: the clone loaded the gate and made
-  # its branch 22 ps slower on the estimate
-  set feed [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
-  if {$feed eq "NULL" || ![string match BUF* [[[$feed getInst] getMaster] getName]]} {
-    continue
-  }
-  set loads [upper_net $net]
-  if {[llength $loads] >= 2 && [worst_load_slew $loads] > $split_slew} {
-    lappend splits $net $loads
+  puts "cts: round $round upsized $resized clock drivers"
+  if {!$resized} {
+    break
   }
 }
-foreach {net loads} $splits {
-  split_driver $net $loads
-}
-
-# The drivers that feed the clones are sized once more. Tapping the gates
-# again here gained nothing on the slowest sink (329.3 against 329.5 ps on
-# the estimate) and cost 3 ps of setup.
-size_clock_drivers 60.0
 
 # Upper tree nets
 # An upper net reaches buffers and gates spread over up to 100 um, and after
