@@ -114,9 +114,9 @@ insertion delay defined as in Nueces-MJU specification, section 13.
 ============================== ============================ ============================ =======
 Figure                         SS                           FF                           Limit
 ============================== ============================ ============================ =======
-Insertion delay, slowest sink  323.1 ps (run r15)           221.7 ps (run r15)           350 ps
-Mean arrival at the registers  283.5 ps (run r15)           186.1 ps (run r15)           none
-Port skew about the mean       35.9 ps, worst corner (r15)  included at left             none
+Insertion delay, slowest sink  327.1 ps (run r16)           223.4 ps (run r16)           350 ps
+Mean arrival at the registers  284.5 ps (run r16)           187.0 ps (run r16)           none
+Port skew about the mean       36.6 ps, worst corner (r16)  included at left             none
 ============================== ============================ ============================ =======
 
 Because the budgets count from the mean arrival, the accelerator sees the
@@ -141,7 +141,7 @@ pair, at a pitch of 10.6 um. The 19 pairs, and thus 19 ``VDD`` and 19
 signals.
 
 At the workload the sign-off power check counts 96.6 mW, of which 80.1 mW
-is in the macros (run r15). The block's own static drop, measured from its M9
+is in the macros (run r16). The block's own static drop, measured from its M9
 pins, is given in the following table. The drop of the accelerator's grid
 down to these pins adds to it, so the 2% is shared between the two levels,
 and the accelerator's grid may drop at most the difference.
@@ -149,8 +149,8 @@ and the accelerator's grid may drop at most the difference.
 ======== ============================== ==============
 Rail     Drop from the M9 pins at SS    Limit
 ======== ============================== ==============
-``VDD``  0.94%, 5.93 mV (run r15)       2% (12.6 mV)
-``VSS``  0.93%, 5.88 mV (run r15)       2% (12.6 mV)
+``VDD``  0.94%, 5.93 mV (run r16)       2% (12.6 mV)
+``VSS``  0.93%, 5.88 mV (run r16)       2% (12.6 mV)
 ======== ============================== ==============
 
 ====================
@@ -244,8 +244,8 @@ one for one. Revision B's figures are given in the following table.
 ================================ ============== ==============================
 Figure                           Limit          Revision B
 ================================ ============== ==============================
-Worst setup slack at SS          0 ps or more   +24.8 ps (run r15)
-Worst hold slack at SS, TT, FF   0 ps or more   -0.4 ps at FF (run r15)
-Worst transition at SS           90 ps          127.0 ps (run r15)
-Instances changed by the ECO     3%             0.03% moved (run r15)
+Worst setup slack at SS          0 ps or more   +26.9 ps (run r16)
+Worst hold slack at SS, TT, FF   0 ps or more   +2.2 ps (run r16)
+Worst transition at SS           90 ps          112.3 ps (run r16)
+Instances changed by the ECO     3%             0.04% moved (run r16)
 ================================ ============== ==============================

@@ -27,6 +27,7 @@ r12   grid and IR drop          45a8a84      +11.7  0     +5.0   0        --    
 r13   route (clean, cut off)    45a8a84      +26.5  0     -5.1   0        12    --             r13_clean_run
 r14   full run and sign-off     7f25459+     +24.8  0     -2.8   0        0     18,489         r14_signoff
 r15   full run and sign-off     35deb11+     +27.0  0     +7.3   0        0     18,598         r15_signoff
+r16   repair stage, sign-off    3fd904f      +25.4  0     +7.3   0        0     18,598         r16_signoff
 ===== ========================= ============ ====== ===== ====== ======== ===== ============== =====================
 
 Areas of r01 include the 6,609 um2 of macros. The r03 rows ran on the
@@ -47,8 +48,9 @@ r07, and r12 from the global route stage with the new grid. The r13 figures were
 stage, whose run a machine restart ended, and its area was not read.
 The r14 figures are the sign-off command's (setup at SS, hold worst of
 every mode and corner, DRC as the router's markers; the deck found two),
-area as cells plus macros. The r15 figures are read the same way (the
-deck found no marker).
+area as cells plus macros. The r15 and r16 figures are read the same way
+(the deck found no marker). Run r16 reused r15's stages up to detailed
+routing, whose inputs were unchanged.
 
 The picture ``layout_placed.png`` shows the repaired placement of r03 (cell
 and macro outlines only), and ``layout_routed.png`` the final database of
@@ -57,5 +59,5 @@ r15 with its macros, clock wires and M8/M9 straps, both made by
 made by ``scripts/ir_map.py``.
 
 ``signoff.csv`` holds the main figures of the full sign-off runs, as
-written by ``signoff run signoff/mju.toml --record`` (revision A, r15) and
-``signoff run signoff/mju_b.toml --record`` (revision B), both from r15.
+written by ``signoff run signoff/mju.toml --record`` (revision A, r16) and
+``signoff run signoff/mju_b.toml --record`` (revision B), both from r16.

@@ -2,33 +2,33 @@ name,figure,value
 mju,bench_pairs_per_cycle,1
 mju,bench_rows_per_cycle,1
 mju,bench_tie_cycles,3
-mju,cell_area_um2,11856.2
+mju,cell_area_um2,11856.6
 mju,core_area_um2,29801.5
 mju,die_area_um2,31324.8
 mju,excepted_endpoints,876
 mju,exceptions,18
-mju,hold_slack_ns,0.007262
+mju,hold_slack_ns,0.007323
 mju,max_delays_ns,1.176
 mju,period_ns,1.176
-mju,power_mw,96.5602
-mju,setup_slack_ns,0.026981
+mju,power_mw,96.5627
+mju,setup_slack_ns,0.025412
 mju,synth_cells,72535
 mju,timed_endpoints,55432
-mju,wire_length_um,612868
+mju,wire_length_um,612880
 mju_b,bench_pairs_per_cycle,1
 mju_b,bench_rows_per_cycle,1
 mju_b,bench_tie_cycles,3
-mju_b,cell_area_um2,11969
+mju_b,cell_area_um2,11971.1
 mju_b,core_area_um2,29801.5
 mju_b,die_area_um2,31324.8
 mju_b,excepted_endpoints,876
 mju_b,exceptions,18
-mju_b,hold_slack_ns,-0.000407
+mju_b,hold_slack_ns,0.002241
 mju_b,max_delays_ns,1.176
-mju_b,moved_pct,0.027712
+mju_b,moved_pct,0.041558
 mju_b,period_ns,1.176
-mju_b,power_mw,96.6737
-mju_b,setup_slack_ns,0.024799
+mju_b,power_mw,96.6802
+mju_b,setup_slack_ns,0.026873
 mju_b,synth_cells,72535
 mju_b,timed_endpoints,55432
-mju_b,wire_length_um,615219
+mju_b,wire_length_um,615366

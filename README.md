@@ -14,12 +14,12 @@ Final layout of revision A (run r15): the 20 SRAM macros along the south,
 east and north edges, the clock wires from the south-west corner, and the
 M8/M9 power mesh.
 
-The design is **not signed off**. The last full run (r15) ended with
-`SIGNOFF FAIL` for revision A on three pins above the 120 ps transition
-limit at SS, with DRC, setup and hold met. Revision B's ECO on that
-database ended with `SIGNOFF FAIL` on one hold endpoint 0.4 ps short at FF
-and 123 pins above its 90 ps limit. The open items are listed under
-Status.
+The design is **not signed off**. The last full run (r16) ended with
+`SIGNOFF OPEN` for revision A: every check passed except transition, where
+three pins at SS stay above the 120 ps limit on one hold buffer's net.
+Revision B's ECO on that database met setup and hold and ended with 36
+pins above its 90 ps limit at SS, 25 of them clock buffer inputs of A's
+frozen tree. The open items are listed under Status.
 
 ## Targets and results
 
@@ -28,28 +28,27 @@ commit it ran at. Revision B is the timing ECO on revision A's routed
 database, with 10 ps of hold uncertainty and a 90 ps transition limit.
 
 The targets and the measured results are given in the following table.
-Revision A's figures come from run r15 (`make signoff` from a clean
-checkout, started at commit 35deb11 and run from global route on at
-3e6e78e). Revision B's figures come from the same run, whose B stage and
-sign-off ran at commit e3a1dae on r15's revision A.
+Both revisions' figures come from run r16 (`make signoff` in a clean
+checkout at commit 3fd904f, which reused run r15's stages up to detailed
+routing, since their inputs were unchanged).
 
-| Target | Limit | Revision A (r15) | Revision B (r15) |
+| Target | Limit | Revision A (r16) | Revision B (r16) |
 |---|---|---|---|
-| Setup at SS, 850 MHz, 35 ps uncertainty | >= 0 | +27.0 ps | +24.8 ps |
-| Hold at SS, TT, FF (A 5 ps, B 10 ps uncertainty) | >= 0 | +7.3 ps FF, +11.5 TT, +14.9 SS | -0.4 ps at FF (1 endpoint), +8.7 TT, +18.3 SS |
-| Maximum transition, signal nets | A 120 ps, B 90 ps | 156.5 ps, 3 pins over at SS | 127.0 ps, 123 pins over at SS, 23 at TT and FF |
-| Insertion delay from the clk pin, SS | <= 350 ps | 323.1 ps | tree frozen from A |
-| Clock pin slew at TT | <= 60 ps | 39.0 ps | 42.6 ps |
-| Hold buffers | <= 10% of cell area | 2.59% | 3.18% |
-| SLVT share | <= 25% of cells | 1.35% | 1.88% |
+| Setup at SS, 850 MHz, 35 ps uncertainty | >= 0 | +25.4 ps | +26.9 ps |
+| Hold at SS, TT, FF (A 5 ps, B 10 ps uncertainty) | >= 0 | +7.3 ps FF, +11.6 TT, +15.0 SS | +2.2 ps, worst corner |
+| Maximum transition | A 120 ps, B 90 ps | 153.9 ps, 3 pins over at SS | 112.3 ps, 36 pins over at SS (25 clock), 24 at TT and FF |
+| Insertion delay from the clk pin, SS | <= 350 ps | 327.1 ps | tree frozen from A |
+| Clock pin slew at TT | <= 60 ps | 38.9 ps | see B's sign-off report |
+| Hold buffers | <= 10% of cell area | 2.60% | 3.19% |
+| SLVT share | <= 25% of cells | 1.35% | 1.89% |
 | Static IR drop per rail | <= 2% | 0.94% (5.93 mV) | 0.94% (5.93 mV) |
 | Die area | <= 31,330 um2 | 31,325 um2 (201.42 x 155.52 um) | same outline |
 | Starting utilization | 54% +/- 1 | 53.99% | same |
 | Router markers | 0 | 0 | 0 |
 | DRC | no class beyond a stock block's | no marker | no marker |
-| Instances moved by the ECO | <= 3% | n/a | 24 of 85,643 (0.03%); 1,224 added, 68 resized, 1,350 swapped |
-| Cells | about 50,000 planned | 72,535 at synthesis, 85,381 placed | |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL | SIGNOFF FAIL |
+| Instances moved by the ECO | <= 3% | n/a | 36 of 85,664 (0.04%); 1,239 added, 70 resized, 1,365 swapped, 95 swapped after routing |
+| Cells | about 50,000 planned | 72,535 at synthesis, 85,387 placed | |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN (transition pending) | SIGNOFF FAIL (transition; the hold row was left over and is removed) |
 
 The first estimate of about 50,000 cells was corrected to the trial
 synthesis at LANES 3 (72,547 cells, run r01), because the cursor's head
@@ -118,14 +117,17 @@ reason are recorded in `runs/`. No RTL change has been made since.
 The design is not signed off. The items still open are listed in
 `signoff/pending` with their figures:
 
-- Transition in revision A: 3 pins above 120 ps at SS (worst 156.5 ps) on
-  the net of a hold buffer that the repair stage added after its own
-  transition repair (run r15). DRC, setup and hold pass.
-- Revision B (run r15): hold -0.4 ps at FF on one endpoint, 123 pins
-  above 90 ps at SS (worst 127.0 ps) and 23 at TT and FF. Four upper clock
-  nets of A's tree read 95 to 116 ps at SS, and B cannot change them.
-  Equivalence, the frozen table, DRC and setup pass, with 0.03% of
-  instances moved.
+- Transition in revision A: 3 pins above 120 ps at SS (worst 153.9 ps) on
+  the net of a hold buffer that the repair stage adds. The stage judges
+  nets that it adds without parasitics, so its transition repair after the
+  hold repair does not see this one (run r16). All other checks pass.
+- Transition in revision B (run r16): 36 pins above 90 ps at SS (worst
+  112.3 ps) and 24 at TT and FF. 25 of the SS pins are inputs of clock
+  buffers on the upper nets of A's tree, which B keeps frozen. Three ways
+  of splitting those nets, tried in this run, moved A's slowest sink to
+  338 to 352 ps on the global route estimate, and were taken out (see
+  `runs/r16_signoff.rst`). Setup, hold, equivalence, the frozen table and
+  DRC pass, with 0.04% of instances moved.
 - Release 1.0 has not been made, because neither revision is signed off.
 
 The sign-off command is used as installed. No check of its own is
