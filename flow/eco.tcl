@@ -74,6 +74,86 @@ repair_timing -hold -hold_margin 10 -max_buffer_percent 10 -allow_setup_violatio
 source $flow_dir/timing.tcl
 set_dont_use $delay_cells
 
+# ----------------------------------------------------------------------------
+# Hold buffers beside their loads
+# ----------------------------------------------------------------------------
+
+# The repair leaves a delay cell where it found room, and one of them
+# (hold10967, an HB4xp67) drove a long wire at 153.9 ps in run r16. A delay
+# cell is weak by design, so each new one is moved to the centre of its
+# loads, and the long wire stays with the driver in front of it. Chained
+# cells take a pass per link. A centre inside a macro is moved out past
+# the macro's nearest edge.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_boxes [$inst getBBox]
+  }
+}
+
+proc load_centre {inst} {
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      if {$found} {
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr count
+      }
+    }
+  }
+  if {!$count} {
+    return {}
+  }
+  return [list [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]]
+}
+
+proc outside_macros {x y boxes} {
+  set margin 1000
+  foreach box $boxes {
+    if {$x <= [$box xMin] || $x >= [$box xMax] || $y <= [$box yMin] || $y >= [$box yMax]} {
+      continue
+    }
+    set moves [list \
+      [list [expr {$x - [$box xMin] + $margin}] [expr {[$box xMin] - $margin}] $y] \
+      [list [expr {[$box xMax] - $x + $margin}] [expr {[$box xMax] + $margin}] $y] \
+      [list [expr {$y - [$box yMin] + $margin}] $x [expr {[$box yMin] - $margin}]] \
+      [list [expr {[$box yMax] - $y + $margin}] $x [expr {[$box yMax] + $margin}]]]
+    lassign [lindex [lsort -integer -index 0 $moves] 0] distance x y
+  }
+  return [list $x $y]
+}
+
+set hold_buffers {}
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]] && [string match HB* [[$inst getMaster] getName]]} {
+    lappend hold_buffers $inst
+  }
+}
+for {set pass 1} {$pass <= 8} {incr pass} {
+  set moved 0
+  foreach inst $hold_buffers {
+    set centre [load_centre $inst]
+    if {![llength $centre]} {
+      continue
+    }
+    lassign [outside_macros {*}$centre $macro_boxes] x y
+    set x [expr {$x - [[$inst getMaster] getWidth] / 2}]
+    lassign [$inst getLocation] old_x old_y
+    if {abs($x - $old_x) + abs($y - $old_y) > 1000} {
+      $inst setLocation $x $y
+      incr moved
+    }
+  }
+  puts "eco: pass $pass moved $moved of [llength $hold_buffers] hold buffers to their loads"
+  if {!$moved} {
+    break
+  }
+}
+
 # Only new and resized cells move, so that the rest of the routing holds
 proc legalize {before} {
   set block [ord::get_db_block]
@@ -98,6 +178,26 @@ proc changed {before inst} {
 }
 
 legalize $before
+
+# The new nets have no extracted parasitics, so the hold buffers' nets are
+# estimated from placement for this report
+foreach inst $hold_buffers {
+  foreach net [get_nets -of_objects [get_pins [$inst getName]/*]] {
+    est::estimate_parasitic_net $net
+  }
+}
+sta::delays_invalid
+set slews {}
+foreach inst $hold_buffers {
+  set net [get_nets -of_objects [get_pins [$inst getName]/Y]]
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    lappend slews [list [get_property $pin slew_max] [$inst getName] [get_full_name $pin]]
+  }
+}
+puts "eco: slowest loads of the [llength $hold_buffers] hold buffers, placement estimate (ps)"
+foreach entry [lrange [lsort -real -decreasing -index 0 $slews] 0 4] {
+  puts [format "eco:   %6.1f %-14s %s" {*}$entry]
+}
 
 # A new cell beside an unchanged one can leave a pin of the latter without
 # an access point, and the router then stops with DRT-1231 (two scan enable
