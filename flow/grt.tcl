@@ -27,6 +27,21 @@ report_worst_slack -min -digits 1
 # Repair on global-route parasitics
 # ----------------------------------------------------------------------------
 
+# The clock tree cells keep their places through the repairs below. An
+# incremental global route gives a net whose pins moved the signal layers,
+# and the clock nets lost M6 and M7 that way in run r17 (clknet_0_clk_regs
+# from 23 um on M2 to M5 after the first route to 270 um).
+set block [ord::get_db_block]
+set clock_cells {}
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {[$net getSigType] eq "CLOCK" && $driver ne "NULL" && [[$driver getInst] getPlacementStatus] eq "PLACED"} {
+    [$driver getInst] setPlacementStatus LOCKED
+    lappend clock_cells [$driver getInst]
+  }
+}
+puts "grt: [llength $clock_cells] clock tree cells locked"
+
 repair_design -slew_margin 17 -cap_margin 10
 global_route -start_incremental
 detailed_placement
@@ -62,6 +77,10 @@ estimate_parasitics -global_routing
 # ----------------------------------------------------------------------------
 # Antennas
 # ----------------------------------------------------------------------------
+
+foreach inst $clock_cells {
+  $inst setPlacementStatus PLACED
+}
 
 repair_antennas -iterations 5 -ratio_margin 20
 check_antennas
