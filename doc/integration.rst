@@ -114,9 +114,9 @@ insertion delay defined as in Nueces-MJU specification, section 13.
 ============================== ============================ ============================ =======
 Figure                         SS                           FF                           Limit
 ============================== ============================ ============================ =======
-Insertion delay, slowest sink  327.1 ps (run r16)           223.4 ps (run r16)           350 ps
-Mean arrival at the registers  284.5 ps (run r16)           187.0 ps (run r16)           none
-Port skew about the mean       36.6 ps, worst corner (r16)  included at left             none
+Insertion delay, slowest sink  329.5 ps (run r18)           228.3 ps (run r18)           350 ps
+Mean arrival at the registers  281.1 ps (run r18)           183.3 ps (run r18)           none
+Port skew about the mean       43.6 ps, worst corner (r18)  included at left             none
 ============================== ============================ ============================ =======
 
 Because the budgets count from the mean arrival, the accelerator sees the
@@ -140,8 +140,8 @@ pair, at a pitch of 10.6 um. The 19 pairs, and thus 19 ``VDD`` and 19
 ``VSS`` pins, span x = 4 um to 197 um (run r12). M8 and M9 carry no
 signals.
 
-At the workload the sign-off power check counts 96.6 mW, of which 80.1 mW
-is in the macros (run r16). The block's own static drop, measured from its M9
+At the workload the sign-off power check counts 96.5 mW, of which 80.1 mW
+is in the macros (run r18). The block's own static drop, measured from its M9
 pins, is given in the following table. The drop of the accelerator's grid
 down to these pins adds to it, so the 2% is shared between the two levels,
 and the accelerator's grid may drop at most the difference.
@@ -149,8 +149,8 @@ and the accelerator's grid may drop at most the difference.
 ======== ============================== ==============
 Rail     Drop from the M9 pins at SS    Limit
 ======== ============================== ==============
-``VDD``  0.94%, 5.93 mV (run r16)       2% (12.6 mV)
-``VSS``  0.93%, 5.88 mV (run r16)       2% (12.6 mV)
+``VDD``  0.94%, 5.93 mV (run r18)       2% (12.6 mV)
+``VSS``  0.93%, 5.88 mV (run r18)       2% (12.6 mV)
 ======== ============================== ==============
 
 ====================

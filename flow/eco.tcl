@@ -133,6 +133,95 @@ foreach inst [$block getInsts] {
     lappend hold_buffers $inst
   }
 }
+
+# The repair can put loads that had hold margin behind its delay cell too.
+# A load whose hold slack stays 15 ps above zero without the cell's delay
+# goes back to the driver's net, and the cell keeps its most critical load.
+set returned 0
+foreach inst $hold_buffers {
+  set name [$inst getName]
+  set input_net [[$inst findITerm A] getNet]
+  set output_arrival [get_property [get_pins $name/Y] arrival_min_rise]
+  set input_arrival  [get_property [get_pins $name/A] arrival_min_rise]
+  if {![string is double -strict $output_arrival] || ![string is double -strict $input_arrival]
+      || abs($output_arrival) > 1e6 || abs($input_arrival) > 1e6} {
+    continue
+  }
+  set delay [expr {$output_arrival - $input_arrival}]
+  set loads [get_pins -of_objects [get_nets -of_objects [get_pins $name/Y]] -filter "direction == input"]
+  set ranked {}
+  foreach pin $loads {
+    lappend ranked [list [get_property $pin slack_min] $pin]
+  }
+  foreach entry [lrange [lsort -real -index 0 $ranked] 1 end] {
+    lassign $entry slack pin
+    if {![string is double -strict $slack] || $slack > 1e6 || $slack - $delay < 15.0} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    $iterm disconnect
+    $iterm connect $input_net
+    incr returned
+  }
+}
+puts "eco: $returned loads of hold buffers returned to the driver's net"
+
+# Loads that need the delay but lie apart get a delay cell each, a copy of
+# the first. hold10621 delayed a macro address input and a scan input 28 um
+# apart, both by about 57 ps, in run r18. Loads within 10 um of a group's
+# first load share its cell.
+proc pin_point {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    lassign [[$iterm getInst] getLocation] x y
+  }
+  return [list $x $y]
+}
+
+set group_reach 10000
+set copies {}
+foreach inst $hold_buffers {
+  set output_net [[$inst findITerm Y] getNet]
+  set groups {}
+  foreach iterm [$output_net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    lassign [pin_point $iterm] x y
+    set placed 0
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+      lassign [lindex $groups $index 0] first_x first_y
+      if {abs($x - $first_x) + abs($y - $first_y) <= $group_reach} {
+        lset groups $index 1 [concat [lindex $groups $index 1] [list $iterm]]
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} {
+      lappend groups [list [list $x $y] [list $iterm]]
+    }
+  }
+  set count 0
+  foreach group [lrange $groups 1 end] {
+    incr count
+    set name [$inst getName]_split_$count
+    set copy [odb::dbInst_create $block [$inst getMaster] $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    lassign [lindex $group 0] x y
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    [$copy findITerm A] connect [[$inst findITerm A] getNet]
+    [$copy findITerm Y] connect $net
+    foreach iterm [lindex $group 1] {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    lappend copies $copy
+  }
+}
+lappend hold_buffers {*}$copies
+puts "eco: [llength $copies] hold buffers copied for loads apart from the rest"
+
 for {set pass 1} {$pass <= 8} {incr pass} {
   set moved 0
   foreach inst $hold_buffers {

@@ -28,6 +28,8 @@ r13   route (clean, cut off)    45a8a84      +26.5  0     -5.1   0        12    
 r14   full run and sign-off     7f25459+     +24.8  0     -2.8   0        0     18,489         r14_signoff
 r15   full run and sign-off     35deb11+     +27.0  0     +7.3   0        0     18,598         r15_signoff
 r16   repair stage, sign-off    3fd904f      +25.4  0     +7.3   0        0     18,598         r16_signoff
+r17   route, clock trials       7593e64      +15.2  0     +5.1   0        0     --             r17_clock_layers
+r18   full run and sign-off     e0e6aa1      +10.5  0     +0.6   0        0     18,570         r18_signoff
 ===== ========================= ============ ====== ===== ====== ======== ===== ============== =====================
 
 Areas of r01 include the 6,609 um2 of macros. The r03 rows ran on the
@@ -50,11 +52,14 @@ The r14 figures are the sign-off command's (setup at SS, hold worst of
 every mode and corner, DRC as the router's markers; the deck found two),
 area as cells plus macros. The r15 and r16 figures are read the same way
 (the deck found no marker). Run r16 reused r15's stages up to detailed
-routing, whose inputs were unchanged.
+routing, whose inputs were unchanged. The r17 slack figures come from its
+global route stage, and its DRC figure from the router. Run r18 reused
+r17's stages up to the post-tree repair, and its figures are the sign-off
+command's, read as for r15.
 
 The picture ``layout_placed.png`` shows the repaired placement of r03 (cell
 and macro outlines only), and ``layout_routed.png`` the final database of
-r15 with its macros, clock wires and M8/M9 straps, both made by
+r18 with its macros, clock wires and M8/M9 straps, both made by
 ``scripts/layout_picture.py``. ``ir_vss.png`` is the VSS drop map of r15,
 made by ``scripts/ir_map.py``.
 

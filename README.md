@@ -10,16 +10,16 @@ accelerator's 16-bit register ring. The block is one flat ASAP7 design with
 
 ![Layout](runs/layout_routed.png)
 
-Final layout of revision A (run r15): the 20 SRAM macros along the south,
+Final layout of revision A (run r18): the 20 SRAM macros along the south,
 east and north edges, the clock wires from the south-west corner, and the
 M8/M9 power mesh.
 
-The design is **not signed off**. The last full run (r16) ended with
+The design is **not signed off**. The last full run (r18) ended with
 `SIGNOFF OPEN` for revision A: every check passed except transition, where
 three pins at SS stay above the 120 ps limit on one hold buffer's net.
-Revision B's ECO on that database met setup and hold and ended with 36
-pins above its 90 ps limit at SS, 25 of them clock buffer inputs of A's
-frozen tree. The open items are listed under Status.
+Revision B's figures below are still those of run r16, whose ECO met setup
+and hold and left 36 pins above its 90 ps limit at SS, 25 of them clock
+buffer inputs of A's frozen tree. The open items are listed under Status.
 
 ## Targets and results
 
@@ -28,26 +28,27 @@ commit it ran at. Revision B is the timing ECO on revision A's routed
 database, with 10 ps of hold uncertainty and a 90 ps transition limit.
 
 The targets and the measured results are given in the following table.
-Both revisions' figures come from run r16 (`make signoff` in a clean
-checkout at commit 3fd904f, which reused run r15's stages up to detailed
-routing, since their inputs were unchanged).
+Revision A's figures come from run r18 (`make signoff` in a clean checkout
+at commit e0e6aa1, which reused run r17's stages up to the post-tree
+repair, since their inputs were unchanged), and revision B's from run r16
+(commit 3fd904f).
 
-| Target | Limit | Revision A (r16) | Revision B (r16) |
+| Target | Limit | Revision A (r18) | Revision B (r16) |
 |---|---|---|---|
-| Setup at SS, 850 MHz, 35 ps uncertainty | >= 0 | +25.4 ps | +26.9 ps |
-| Hold at SS, TT, FF (A 5 ps, B 10 ps uncertainty) | >= 0 | +7.3 ps FF, +11.6 TT, +15.0 SS | +2.2 ps, worst corner |
-| Maximum transition | A 120 ps, B 90 ps | 153.9 ps, 3 pins over at SS | 112.3 ps, 36 pins over at SS (25 clock), 24 at TT and FF |
-| Insertion delay from the clk pin, SS | <= 350 ps | 327.1 ps | tree frozen from A |
-| Clock pin slew at TT | <= 60 ps | 38.9 ps | see B's sign-off report |
-| Hold buffers | <= 10% of cell area | 2.60% | 3.19% |
-| SLVT share | <= 25% of cells | 1.35% | 1.89% |
+| Setup at SS, 850 MHz, 35 ps uncertainty | >= 0 | +10.5 ps | +26.9 ps |
+| Hold at SS, TT, FF (A 5 ps, B 10 ps uncertainty) | >= 0 | +0.6 ps FF, +8.8 TT, +24.8 SS | +2.2 ps, worst corner |
+| Maximum transition | A 120 ps, B 90 ps | 157.6 ps, 3 pins over at SS | 112.3 ps, 36 pins over at SS (25 clock), 24 at TT and FF |
+| Insertion delay from the clk pin, SS | <= 350 ps | 329.5 ps | tree frozen from A |
+| Clock pin slew at TT | <= 60 ps | 46.1 ps | see B's sign-off report |
+| Hold buffers | <= 10% of cell area | 2.52% | 3.19% |
+| SLVT share | <= 25% of cells | 1.31% | 1.89% |
 | Static IR drop per rail | <= 2% | 0.94% (5.93 mV) | 0.94% (5.93 mV) |
 | Die area | <= 31,330 um2 | 31,325 um2 (201.42 x 155.52 um) | same outline |
 | Starting utilization | 54% +/- 1 | 53.99% | same |
 | Router markers | 0 | 0 | 0 |
 | DRC | no class beyond a stock block's | no marker | no marker |
 | Instances moved by the ECO | <= 3% | n/a | 36 of 85,664 (0.04%); 1,239 added, 70 resized, 1,365 swapped, 95 swapped after routing |
-| Cells | about 50,000 planned | 72,535 at synthesis, 85,387 placed | |
+| Cells | about 50,000 planned | 72,535 at synthesis, 85,099 placed | |
 | Sign-off | SIGNOFF PASS | SIGNOFF OPEN (transition pending) | SIGNOFF FAIL (transition; the hold row was left over and is removed) |
 
 The first estimate of about 50,000 cells was corrected to the trial
@@ -117,10 +118,11 @@ reason are recorded in `runs/`. No RTL change has been made since.
 The design is not signed off. The items still open are listed in
 `signoff/pending` with their figures:
 
-- Transition in revision A: 3 pins above 120 ps at SS (worst 153.9 ps) on
-  the net of a hold buffer that the repair stage adds. The stage judges
-  nets that it adds without parasitics, so its transition repair after the
-  hold repair does not see this one (run r16). All other checks pass.
+- Transition in revision A: 3 pins above 120 ps at SS (worst 157.6 ps) on
+  the net of a hold buffer that the repair stage adds, a delay cell that
+  delays two loads 28 um apart (run r18). The repair stage now gives such
+  loads a delay cell each; that change was tried up to the reroute and has
+  not been through routing and sign-off. All other checks pass.
 - Transition in revision B (run r16): 36 pins above 90 ps at SS (worst
   112.3 ps) and 24 at TT and FF. 25 of the SS pins are inputs of clock
   buffers on the upper nets of A's tree, which B keeps frozen. Three ways
