@@ -882,8 +882,10 @@ parts are given in the following table.
        one for the free registers and one for the clock gates. The trunk
        has a non-default rule on M6 and M7 of three times the minimum width
        and twice the spacing, since the layout rules forbid an even
-       multiple of the width. The ``ring_clk`` pin has a BUFx24 of its own
-       in the same way.
+       multiple of the width. The platform's extraction rules give the
+       wider wire the resistance of a minimum-width one (run r17), so the
+       width does not speed the trunk at sign-off. The ``ring_clk`` pin
+       has a BUFx24 of its own in the same way.
    * - Register tree
      - LVT buffers (BUFx4 to BUFx16f, level 0 BUFx24), sinks clustered by
        24 within 40 um, buffers at most 100 um apart, no dummy loads. The
@@ -893,7 +895,9 @@ parts are given in the following table.
      - Every clock net that drives no register clock pin is routed on M6
        and M7. Those above 45 ps at SS on the placement estimate, after
        their drivers are upsized, take the trunk's rule. Leaf nets use the
-       signal layers.
+       signal layers. The global route stage locks the tree's cells through
+       its repairs, because its incremental routes give a net whose pins
+       moved the signal layers (run r17).
    * - Clock gates
      - Each gate is tapped from the tree net whose SS arrival, plus
        0.15 ps per um of wire, is closest to the free registers' mean
