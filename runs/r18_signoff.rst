@@ -119,3 +119,51 @@ database::
 ``hold10621`` now drives the scan input alone, and its copy the inverter.
 The change has not been through routing and sign-off, so the three pins
 stay open with this run's figure.
+
+Revision B
+==========
+
+Revision B's stage started from this run's final database beside A's
+checks. Its work list before and after the ECO is given in the following
+table (``eco_b`` lines, SS for transition and setup).
+
+=========================== ================ ================
+Item                        Before the ECO   After buffering
+=========================== ================ ================
+Slow nets at macro inputs   208              0
+Slow nets at scan inputs    346              0
+Other slow nets             885              1
+Hold at SS, TT, FF (WNS)    +19.8, +3.0,     +22.7, +8.9,
+                            -4.7 ps          +8.0 ps
+Setup at SS (WNS)           +10.9 ps         +10.9 ps
+=========================== ================ ================
+
+The stage swapped 1,383 cells to another threshold flavor, resized 45,
+added 1,134 and moved 22 (0.03% of 85,271 instances). Hold buffers took
+3.01% of the cell area and SLVT cells 1.84% of the cells. Setup at SS
+started at +10.9 ps, against +25.4 ps for A's database in r16, because
+of the faster register tree above.
+
+The detailed route of its 5,093 touched nets ended with no marker. The
+routed setup stage then read the following figures and swapped 93 drivers
+to a faster flavor for transition, and none for hold::
+
+   eco_b_setup: routed       setup SS   13.4 ps, hold SS   22.8, TT    9.0, FF    4.1 ps
+   eco_b_setup: 93 Vt swaps for transition
+   eco_b_setup: hold         setup SS   13.4 ps, hold SS   22.8, TT    9.0, FF    4.1 ps
+
+Revision B's sign-off command was still running when this work was
+landed, so its verdict line was not read. Of the checks it had reported,
+equivalence, the frozen table, slack, parasitics, corners, DRC and the
+rest passed, and electrical was open against its pending row::
+
+   fail slew/func/SS: 19 pins over; worst clkbuf_leaf_290_clk_regs/A 0.1028 ns (at most 0.09), _091150_/B1 0.1012 ns (at most 0.09)
+   fail slew/func/TT: 11 pins over; worst clkbuf_4_7__f_ring_clk_regs/A 0.09937 ns (at most 0.09), clkbuf_4_6__f_ring_clk_regs/A 0.09907 ns (at most 0.09)
+   fail slew/func/FF: 13 pins over; worst clkbuf_4_7__f_ring_clk_regs/A 0.1044 ns (at most 0.09), clkbuf_4_6__f_ring_clk_regs/A 0.1041 ns (at most 0.09)
+
+That is 19 pins at SS against r16's 36, and a worst of 102.8 ps against
+112.3 ps. The split between clock and signal pins was not read. The slow
+clock inputs are those of the table above (the trunk, the ring root and
+``clknet_5_1__leaf_clk_regs``), which need the next tree. The run's
+``runs/signoff.csv`` rows are revision A's only, since B's command did
+not finish.

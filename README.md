@@ -123,13 +123,16 @@ The design is not signed off. The items still open are listed in
   delays two loads 28 um apart (run r18). The repair stage now gives such
   loads a delay cell each; that change was tried up to the reroute and has
   not been through routing and sign-off. All other checks pass.
-- Transition in revision B (run r16): 36 pins above 90 ps at SS (worst
-  112.3 ps) and 24 at TT and FF. 25 of the SS pins are inputs of clock
-  buffers on the upper nets of A's tree, which B keeps frozen. Three ways
-  of splitting those nets, tried in this run, moved A's slowest sink to
-  338 to 352 ps on the global route estimate, and were taken out (see
-  `runs/r16_signoff.rst`). Setup, hold, equivalence, the frozen table and
-  DRC pass, with 0.04% of instances moved.
+- Transition in revision B: in run r18, 19 pins above 90 ps at SS (worst
+  102.8 ps), 11 at TT and 13 at FF, with routed setup +13.4 ps and hold
+  +4.1 ps at FF. The sign-off verdict of that run was not read, and the
+  table above keeps r16's figures (36 pins at SS, worst 112.3 ps). The
+  slowest are clock buffer inputs on A's trunk, ring root and one upper
+  net, which B keeps frozen. The platform's extraction gives the trunk
+  rule's wider wire no lower resistance (run r17), so these nets need
+  repeaters in A's clock tree stage, judged on an estimate without the
+  width. Equivalence, the frozen table, slack and DRC pass, with 0.03% of
+  instances moved.
 - Release 1.0 has not been made, because neither revision is signed off.
 
 The sign-off command is used as installed. No check of its own is
