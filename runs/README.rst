@@ -64,6 +64,5 @@ r18 with its macros, clock wires and M8/M9 straps, both made by
 made by ``scripts/ir_map.py``.
 
 ``signoff.csv`` holds the main figures of the full sign-off runs, as
-written by ``signoff run signoff/mju.toml --record`` (revision A, r18) and
-``signoff run signoff/mju_b.toml --record`` (revision B, r16, since B's
-command in r18 did not finish before landing).
+written by ``signoff run signoff/mju.toml --record`` (revision A) and
+``signoff run signoff/mju_b.toml --record`` (revision B), both from r18.

@@ -152,10 +152,13 @@ to a faster flavor for transition, and none for hold::
    eco_b_setup: 93 Vt swaps for transition
    eco_b_setup: hold         setup SS   13.4 ps, hold SS   22.8, TT    9.0, FF    4.1 ps
 
-Revision B's sign-off command was still running when this work was
-landed, so its verdict line was not read. Of the checks it had reported,
-equivalence, the frozen table, slack, parasitics, corners, DRC and the
-rest passed, and electrical was open against its pending row::
+The sign-off command's last line for revision B::
+
+   SIGNOFF OPEN mju_b (not signed off): 28 passed; open: electrical; not applicable: antenna, rebuilt, levels, faults, record
+
+Every check but electrical passed (setup +13.4 ps at SS, hold +1.6 ps at
+the worst corner with 10 ps of uncertainty, 0.026% of instances moved),
+and electrical was open against its pending row::
 
    fail slew/func/SS: 19 pins over; worst clkbuf_leaf_290_clk_regs/A 0.1028 ns (at most 0.09), _091150_/B1 0.1012 ns (at most 0.09)
    fail slew/func/TT: 11 pins over; worst clkbuf_4_7__f_ring_clk_regs/A 0.09937 ns (at most 0.09), clkbuf_4_6__f_ring_clk_regs/A 0.09907 ns (at most 0.09)
@@ -164,6 +167,4 @@ rest passed, and electrical was open against its pending row::
 That is 19 pins at SS against r16's 36, and a worst of 102.8 ps against
 112.3 ps. The split between clock and signal pins was not read. The slow
 clock inputs are those of the table above (the trunk, the ring root and
-``clknet_5_1__leaf_clk_regs``), which need the next tree. The run's
-``runs/signoff.csv`` rows are revision A's only, since B's command did
-not finish.
+``clknet_5_1__leaf_clk_regs``), which need the next tree.

@@ -18,17 +18,17 @@ mju,wire_length_um,605346
 mju_b,bench_pairs_per_cycle,1
 mju_b,bench_rows_per_cycle,1
 mju_b,bench_tie_cycles,3
-mju_b,cell_area_um2,11971.1
+mju_b,cell_area_um2,11931
 mju_b,core_area_um2,29801.5
 mju_b,die_area_um2,31324.8
 mju_b,excepted_endpoints,876
 mju_b,exceptions,18
-mju_b,hold_slack_ns,0.002241
+mju_b,hold_slack_ns,0.001617
 mju_b,max_delays_ns,1.176
-mju_b,moved_pct,0.041558
+mju_b,moved_pct,0.0255123
 mju_b,period_ns,1.176
-mju_b,power_mw,96.6802
-mju_b,setup_slack_ns,0.026873
+mju_b,power_mw,96.6582
+mju_b,setup_slack_ns,0.013377
 mju_b,synth_cells,72535
 mju_b,timed_endpoints,55432
-mju_b,wire_length_um,615366
+mju_b,wire_length_um,607065

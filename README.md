@@ -17,9 +17,10 @@ M8/M9 power mesh.
 The design is **not signed off**. The last full run (r18) ended with
 `SIGNOFF OPEN` for revision A: every check passed except transition, where
 three pins at SS stay above the 120 ps limit on one hold buffer's net.
-Revision B's figures below are still those of run r16, whose ECO met setup
-and hold and left 36 pins above its 90 ps limit at SS, 25 of them clock
-buffer inputs of A's frozen tree. The open items are listed under Status.
+Revision B's ECO on that database (run r18) met setup and hold and ended
+`SIGNOFF OPEN` with 19 pins above its 90 ps limit at SS, the slowest of
+them clock buffer inputs of A's frozen tree. Revision B's column below
+still holds run r16's figures, apart from the status. The open items are listed under Status.
 
 ## Targets and results
 
@@ -125,8 +126,8 @@ The design is not signed off. The items still open are listed in
   not been through routing and sign-off. All other checks pass.
 - Transition in revision B: in run r18, 19 pins above 90 ps at SS (worst
   102.8 ps), 11 at TT and 13 at FF, with routed setup +13.4 ps and hold
-  +4.1 ps at FF. The sign-off verdict of that run was not read, and the
-  table above keeps r16's figures (36 pins at SS, worst 112.3 ps). The
+  +1.6 ps at the worst corner, `SIGNOFF OPEN` with electrical alone
+  open (r16: 36 pins at SS, worst 112.3 ps). The
   slowest are clock buffer inputs on A's trunk, ring root and one upper
   net, which B keeps frozen. The platform's extraction gives the trunk
   rule's wider wire no lower resistance (run r17), so these nets need
