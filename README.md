@@ -50,7 +50,7 @@ repair, since their inputs were unchanged), and revision B's from run r16
 | DRC | no class beyond a stock block's | no marker | no marker |
 | Instances moved by the ECO | <= 3% | n/a | 36 of 85,664 (0.04%); 1,239 added, 70 resized, 1,365 swapped, 95 swapped after routing |
 | Cells | about 50,000 planned | 72,535 at synthesis, 85,099 placed | |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN (transition pending) | SIGNOFF FAIL (transition; the hold row was left over and is removed) |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN (transition pending) | SIGNOFF OPEN in r18 (transition pending) |
 
 The first estimate of about 50,000 cells was corrected to the trial
 synthesis at LANES 3 (72,547 cells, run r01), because the cursor's head
