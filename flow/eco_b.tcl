@@ -488,6 +488,55 @@ puts "eco_b: [dict size $resized] cells resized in place for transition"
 set work_resized [work_list "after resizing in place"]
 
 # ----------------------------------------------------------------------------
+# Buffers on the nets left over
+# ----------------------------------------------------------------------------
+
+# A net that is still slow on its extracted wires has its fastest driver that
+# fits, or a routed detour. The repair below sees no wire on such a net once
+# it is split, and in run r18 it left net3224 as it was (27 um between its
+# pins, 88 um routed, 101.2 ps at SS). Each such net gets one buffer halfway
+# between its driver and the centre of its loads, where the setup slack of
+# the driver leaves room for the buffer's delay.
+set split_master [$db findMaster BUFx4f_ASAP7_75t_L]
+set split_count 0
+foreach net [slew_nets] {
+  set driver [net_driver $net]
+  if {$driver eq "NULL" || [frozen $driver] || [inst_setup_slack $driver] < $setup_margin + 15} {
+    continue
+  }
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {![llength $loads]} {
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $loads {
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  lassign [$driver getLocation] driver_x driver_y
+  set x [expr {($driver_x + $sum_x / [llength $loads]) / 2}]
+  set y [expr {($driver_y + $sum_y / [llength $loads]) / 2}]
+
+  set class [net_class $net]
+  incr split_count
+  set buffer [odb::dbInst_create $block $split_master eco_b_split_$split_count]
+  set output [odb::dbNet_create $block eco_b_split_net_$split_count]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts [format "eco_b: eco_b_split_%d on %s (%s), %d loads, at %.1f %.1f um" $split_count [$net getName] \
+    $class [llength $loads] [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+}
+puts "eco_b: $split_count buffers on slow nets"
+
+# ----------------------------------------------------------------------------
 # Buffers
 # ----------------------------------------------------------------------------
 
