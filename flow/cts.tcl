@@ -95,13 +95,14 @@ puts "cts: $bypassed root and delay buffers bypassed"
 
 # The roots of the register tree and of the clock gates' tree sit near the
 # centre of the sinks, about 150 um from the corner pin. A BUFx24 at the pin
-# drives that wire on M6 and M7 with double spacing, to keep its coupling
-# down, and a second BUFx24 repeats it on the way. The ring clock gets the
-# same, since its pin's driver alone gave its root a 134 ps transition. The
-# rule gives no extra width, because the extraction reads a wide M6 or M7
-# wire with the resistance of a minimum one (trunk 178 um, 2,448 ohm in run
-# r17), so the width bought nothing at sign-off.
-create_ndr -name clock_trunk -spacing {M6:M7 *2}
+# drives that wire on M6 and M7, with double width and spacing to keep its
+# resistance and coupling down. The ring clock gets the same, since its
+# pin's driver alone gave its root a 134 ps transition. The rule covers M6
+# and M7 only: at double width on every layer, the via stacks down to the
+# buffer pins broke M5 spacing and the router never cleared them. The width
+# is three times the minimum, because the layout rules forbid an even
+# multiple on M6 and M7 (M6.W.3 at double width in run r14).
+create_ndr -name clock_trunk -spacing {M6:M7 *2} -width {M6:M7 *3}
 
 proc build_trunk {port trunk_name driver_name} {
   set block [ord::get_db_block]
@@ -134,40 +135,7 @@ proc build_trunk {port trunk_name driver_name} {
 }
 
 build_trunk clk clknet_trunk clkbuf_trunk
-
-# Trunk repeater, first halfway, and placed again once the tree below is
-# final
-proc add_repeater {trunk_name name} {
-  set block [ord::get_db_block]
-  set trunk [$block findNet $trunk_name]
-  set loads [lmap iterm [$trunk getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-  set sum_x 0
-  set sum_y 0
-  foreach iterm $loads {
-    lassign [[$iterm getInst] getLocation] x y
-    incr sum_x $x
-    incr sum_y $y
-  }
-  lassign [[[$trunk getFirstOutput] getInst] getLocation] driver_x driver_y
-  set x [expr {($driver_x + $sum_x / [llength $loads]) / 2}]
-  set y [expr {($driver_y + $sum_y / [llength $loads]) / 2}]
-  set repeater [odb::dbInst_create $block [[ord::get_db] findMaster BUFx24_ASAP7_75t_L] $name]
-  set far [odb::dbNet_create $block ${trunk_name}_far]
-  $far setSigType CLOCK
-  $repeater setLocation $x $y
-  $repeater setPlacementStatus PLACED
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $far
-  }
-  [$repeater findITerm A] connect $trunk
-  [$repeater findITerm Y] connect $far
-  assign_ndr -ndr clock_trunk -net [$far getName]
-  puts [format "cts: %s repeater at %.1f %.1f um" $name [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
-}
 build_trunk ring_clk clknet_ring_trunk clkbuf_ring_trunk
-add_repeater clknet_trunk clkbuf_trunk_repeater
-add_repeater clknet_ring_trunk clkbuf_ring_trunk_repeater
 
 # ----------------------------------------------------------------------------
 # Constraints after the tree
@@ -278,7 +246,7 @@ proc tap_clock_gates {} {
     set best ""
     foreach candidate $clock_tree {
       lassign $candidate net arrival x y
-      if {[string match clknet_trunk* [$net getName]]} {
+      if {[$net getName] eq "clknet_trunk"} {
         continue
       }
       set distance [expr {(abs($x - $gate_x) + abs($y - $gate_y)) / 1000.0}]
@@ -299,33 +267,28 @@ proc tap_clock_gates {} {
 tap_clock_gates
 
 # Tree buffers that the gates left without loads
-proc remove_idle_buffers {} {
-  set block [ord::get_db_block]
-  set removed 1
-  while {$removed} {
-    set removed 0
-    foreach inst [$block getInsts] {
-      if {![string match BUF* [[$inst getMaster] getName]]} {
-        continue
-      }
-      set output [[$inst findITerm Y] getNet]
-      if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} {
-        continue
-      }
-      set loads [lmap iterm [$output getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-      if {![llength $loads]} {
-        puts "cts: [$inst getName] has no loads left and is removed"
-        [$inst findITerm A] disconnect
-        [$inst findITerm Y] disconnect
-        odb::dbInst_destroy $inst
-        odb::dbNet_destroy $output
-        set removed 1
-      }
+set removed 1
+while {$removed} {
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} {
+      continue
+    }
+    set loads [lmap iterm [$output getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {![llength $loads]} {
+      puts "cts: [$inst getName] has no loads left and is removed"
+      [$inst findITerm A] disconnect
+      [$inst findITerm Y] disconnect
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+      set removed 1
     }
   }
 }
-
-remove_idle_buffers
 
 # ----------------------------------------------------------------------------
 # Macro clock pins back on the tree
@@ -440,89 +403,17 @@ tap_clock_gates
 # driver is upsized until its loads see at most 60 ps at SS on the
 # placement estimate. Inner nets read up to 30 ps slower at global route
 # than on this estimate. Upsizing loads the net above, hence the rounds.
-# The trunk nets are left out, since their repeaters are placed for them
-# below.
+# The two trunk nets are left out, since their rule halves the resistance
+# that the estimate assumes.
 set slew_target 60.0
 set buffer_sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set gate_sizes   {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
 
-# A buffer at the largest size that still misses the target is split in
-# two. Its loads are cut at the median along the wider side of their box,
-# and each half gets a copy of the buffer, driven from the same net and
-# placed halfway between the old place and the centre of the half. The tree
-# keeps its depth, and the long wires are shared between the net above and
-# the two below. Placed at the centres, the copies of the register root
-# spread the trunk's far net over the die (257 ps on the global route).
-proc split_driver {inst net} {
-  set block [ord::get_db_block]
-  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-  if {[llength $loads] < 2} {
-    return 0
-  }
-  set xs [lmap iterm $loads {lindex [[$iterm getInst] getLocation] 0}]
-  set ys [lmap iterm $loads {lindex [[$iterm getInst] getLocation] 1}]
-  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set axis [expr {$width >= $height ? 0 : 1}]
-  set ordered [lsort -integer -index 1 [lmap iterm $loads {list $iterm [lindex [[$iterm getInst] getLocation] $axis]}]]
-  set half [expr {[llength $ordered] / 2}]
-
-  set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_split[incr ::split_count]"]
-  set copy_net [odb::dbNet_create $block "[$net getName]_split$::split_count"]
-  $copy_net setSigType CLOCK
-  [$copy findITerm A] connect [[$inst findITerm A] getNet]
-  [$copy findITerm Y] connect $copy_net
-  foreach entry [lrange $ordered $half end] {
-    set iterm [lindex $entry 0]
-    $iterm disconnect
-    $iterm connect $copy_net
-  }
-
-  lassign [$inst getLocation] driver_x driver_y
-  foreach buffer [list $inst $copy] group [list [lrange $ordered 0 [expr {$half - 1}]] [lrange $ordered $half end]] {
-    set sum_x 0
-    set sum_y 0
-    foreach entry $group {
-      lassign [[[lindex $entry 0] getInst] getLocation] x y
-      incr sum_x $x
-      incr sum_y $y
-    }
-    set x [expr {($driver_x + $sum_x / [llength $group]) / 2}]
-    set y [expr {($driver_y + $sum_y / [llength $group]) / 2}]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    puts [format "cts: %s drives %d loads from %.1f %.1f um" [$buffer getName] [llength $group] \
-      [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
-  }
-  return 1
-}
-
-# The trunks are placed last, so while the tree below them is sized, the
-# inputs that they drive are held at a plain 40 ps. A slow trunk would
-# otherwise make every net below it look slow and be split.
-proc trunk_loads {} {
-  set pins {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {![string match clknet_*trunk* [$net getName]]} {
-      continue
-    }
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-      }
-    }
-  }
-  return $pins
-}
-
-for {set round 1} {$round <= 6} {incr round} {
+for {set round 1} {$round <= 4} {incr round} {
   estimate_parasitics -placement
-  foreach corner [dict keys $::flow_corners] {
-    set_assigned_transition -scene $corner 40.0 [trunk_loads]
-  }
   set resized 0
   foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK" || [string match clknet_*trunk* [$net getName]]} {
+    if {[$net getSigType] ne "CLOCK" || [$net getName] in {clknet_trunk clknet_ring_trunk}} {
       continue
     }
     set driver [$net getFirstOutput]
@@ -545,8 +436,6 @@ for {set round 1} {$round <= 6} {incr round} {
     set next [expr {[lsearch $sizes $master] + 1}]
     if {$next > 0 && $next < [llength $sizes]} {
       replace_cell [$inst getName] [lindex $sizes $next]
-    } elseif {[string match BUF* $master] && [split_driver $inst $net]} {
-      puts [format "cts: %s split at %.1f ps" [$net getName] $worst]
     } else {
       puts [format "cts: %s keeps %s at %.1f ps" [$net getName] $master $worst]
       continue
@@ -559,79 +448,12 @@ for {set round 1} {$round <= 6} {incr round} {
   }
 }
 
-sta::remove_delay_slew_annotations
-
-# Trunk repeaters
-# Each repeater is moved along the line from its trunk driver to the centre
-# of its loads, to the point where the slower of its own input and its
-# loads is fastest. The global route read the single wire into the repeater
-# 1.7 times and the far net 1.2 times the placement estimate (trial for run
-# r20), so the two are weighed that way.
-set near_weight 1.7
-set far_weight  1.2
-proc worst_slew {net} {
-  set worst 0.0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-      set worst [expr {max($worst, [get_property $pin slew_max])}]
-    }
-  }
-  return $worst
-}
-
-proc place_repeater {name} {
-  set block [ord::get_db_block]
-  set repeater [$block findInst $name]
-  set near [[$repeater findITerm A] getNet]
-  set far  [[$repeater findITerm Y] getNet]
-  lassign [[[$near getFirstOutput] getInst] getLocation] driver_x driver_y
-  set sum_x 0
-  set sum_y 0
-  set count 0
-  foreach iterm [$far getITerms] {
-    if {[$iterm isInputSignal]} {
-      lassign [[$iterm getInst] getLocation] x y
-      incr sum_x $x
-      incr sum_y $y
-      incr count
-    }
-  }
-  set centre_x [expr {$sum_x / $count}]
-  set centre_y [expr {$sum_y / $count}]
-  set best ""
-  foreach fraction {0.40 0.45 0.50 0.55 0.60 0.65 0.70 0.75 0.80} {
-    set x [expr {round($driver_x + $fraction * ($centre_x - $driver_x))}]
-    set y [expr {round($driver_y + $fraction * ($centre_y - $driver_y))}]
-    $repeater setLocation $x $y
-    estimate_parasitics -placement
-    set slew [expr {max($::near_weight * [worst_slew $near], $::far_weight * [worst_slew $far])}]
-    puts [format "cts: %s at %.2f of the way, %.1f %.1f um: %.1f ps in, %.1f ps out" $name $fraction \
-      [expr {$x / 1000.0}] [expr {$y / 1000.0}] [worst_slew $near] [worst_slew $far]]
-    if {$best eq "" || $slew < [lindex $best 0]} {
-      set best [list $slew $x $y]
-    }
-  }
-  lassign $best slew x y
-  $repeater setLocation $x $y
-}
-
-place_repeater clkbuf_trunk_repeater
-place_repeater clkbuf_ring_trunk_repeater
-
-# The splits and the repeater moved the arrivals that the gates were tapped
-# for (slowest sink 383.3 ps against a mean of 316.7 ps on the global route
-# of the trial), so the gates are tapped once more.
-estimate_parasitics -placement
-tap_clock_gates
-remove_idle_buffers
-
 # Upper tree nets
 # An upper net reaches buffers and gates spread over up to 100 um, and after
 # routing read 30 to 65 ps slower than on the estimate above (up to 138 ps
 # in run r14). Those above 45 ps on the estimate take the trunk's rule,
-# which doubles their spacing and replaces the rule that the builder gives
-# its root nets. Leaf nets keep the default rule, as
+# which cuts their wire resistance to a third and replaces the spacing rule
+# that the builder gives its root nets. Leaf nets keep the default rule, as
 # did the other upper nets: with all 94 upper nets on the rule, global
 # routing disabled it net by net to clear overflow.
 set upper_slew 45.0

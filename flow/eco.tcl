@@ -489,6 +489,86 @@ foreach round {1 2} {
 }
 puts "eco: $swapped drivers swapped to a faster flavor"
 
+# ----------------------------------------------------------------------------
+# Hold after the reroute
+# ----------------------------------------------------------------------------
+
+# The reroute and the swaps above move hold by a few ps (run r19: -0.7 ps at
+# FF on one scan input after the 10 ps repair margin). Each endpoint below
+# 2 ps at TT or FF gets the cells of its path one flavor slower, launching
+# register included, where setup at SS keeps 30 ps and the cell's own net
+# stays under 100 ps. A swap keeps every wire.
+set slower {SL L L R}
+set hold_paths {}
+foreach path [find_timing_paths -path_delay min -sort_by_slack -group_path_count 200 \
+    -endpoint_path_count 1 -slack_max 2.0 -scenes {fast typical}] {
+  set cells {}
+  foreach point [get_property $path points] {
+    set iterm [sta::sta_to_db_pin [get_property $point pin]]
+    if {[get_property [get_property $point pin] direction] eq "output" && $iterm ne "NULL"} {
+      lappend cells [[$iterm getInst] getName]
+    }
+  }
+  set iterm [sta::sta_to_db_pin [get_property $path endpoint]]
+  if {$iterm ne "NULL"} {
+    lappend hold_paths [$iterm getName] $cells
+  }
+}
+
+proc endpoint_hold {name} {
+  return [get_property [sta::find_pin $name] slack_min]
+}
+
+set hold_swaps 0
+foreach {endpoint cells} $hold_paths {
+  foreach name $cells {
+    if {[endpoint_hold $endpoint] >= 2.0} {
+      break
+    }
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set master [$inst getMaster]
+    if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} [$master getName] -> stem flavor] || ![dict exists $slower $flavor]} {
+      continue
+    }
+    set output [$inst findITerm Y]
+    if {$output ne "NULL" && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} {
+      continue
+    }
+    set before_hold [endpoint_hold $endpoint]
+    $inst swapMaster [[ord::get_db] findMaster $stem[dict get $slower $flavor]]
+
+    # A register's own inputs see only its slightly longer setup time
+    set setup 1e9
+    set input_setup 1e9
+    set slew 0.0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set pin [sta::find_pin [$iterm getName]]
+      if {[$iterm isOutputSignal]} {
+        set setup [expr {min($setup, [get_property $pin slack_max])}]
+        foreach load [[$iterm getNet] getITerms] {
+          set slew [expr {max($slew, [get_property [sta::find_pin [$load getName]] slew_max])}]
+        }
+      } else {
+        set input_setup [expr {min($input_setup, [get_property $pin slack_max])}]
+      }
+    }
+    if {$setup < 30.0 || $input_setup < 5.0 || $slew > 100.0 || [endpoint_hold $endpoint] <= $before_hold} {
+      $inst swapMaster $master
+      continue
+    }
+    puts [format "eco: %s %s to %s for hold at %s, %.1f to %.1f ps" $name [$master getName] \
+      [[$inst getMaster] getName] $endpoint $before_hold [endpoint_hold $endpoint]]
+    incr hold_swaps
+  }
+}
+puts "eco: $hold_swaps cells swapped to a slower flavor for hold"
+
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_check_types -max_slew -max_capacitance -violators
