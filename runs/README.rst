@@ -30,6 +30,9 @@ r15   full run and sign-off     35deb11+     +27.0  0     +7.3   0        0     
 r16   repair stage, sign-off    3fd904f      +25.4  0     +7.3   0        0     18,598         r16_signoff
 r17   route, clock trials       7593e64      +15.2  0     +5.1   0        0     --             r17_clock_layers
 r18   full run and sign-off     e0e6aa1      +10.5  0     +0.6   0        0     18,570         r18_signoff
+r19   repair stage, sign-off    9d6f4cb      +10.5  0     -0.7   0        0     18,570         r19_hold_copies
+r20   clock tree, trials        e2a5a29      +21.3  --    +5.0   0        --    --             r20_clock_split
+r21   repair stage, sign-off    c751d21      +10.5  0     +6.6   0        0     18,570         r21_signoff
 ===== ========================= ============ ====== ===== ====== ======== ===== ============== =====================
 
 Areas of r01 include the 6,609 um2 of macros. The r03 rows ran on the
@@ -65,4 +68,8 @@ made by ``scripts/ir_map.py``.
 
 ``signoff.csv`` holds the main figures of the full sign-off runs, as
 written by ``signoff run signoff/mju.toml --record`` (revision A) and
-``signoff run signoff/mju_b.toml --record`` (revision B), both from r18.
+``signoff run signoff/mju_b.toml --record`` (revision B), both from r21.
+
+Run r19 reused r18's stages up to detailed routing, and run r21 r19's,
+both by content. The r20 figures come from the global route stage of its
+last trial.

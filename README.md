@@ -10,17 +10,16 @@ accelerator's 16-bit register ring. The block is one flat ASAP7 design with
 
 ![Layout](runs/layout_routed.png)
 
-Final layout of revision A (run r18): the 20 SRAM macros along the south,
+Final layout of revision A (run r18, the same clock tree and placement as the signed-off run r21): the 20 SRAM macros along the south,
 east and north edges, the clock wires from the south-west corner, and the
 M8/M9 power mesh.
 
-The design is **not signed off**. The last full run (r18) ended with
-`SIGNOFF OPEN` for revision A: every check passed except transition, where
-three pins at SS stay above the 120 ps limit on one hold buffer's net.
-Revision B's ECO on that database (run r18) met setup and hold and ended
-`SIGNOFF OPEN` with 19 pins above its 90 ps limit at SS, the slowest of
-them clock buffer inputs of A's frozen tree. Revision B's column below
-still holds run r16's figures, apart from the status. The open items are listed under Status.
+Revision A is **signed off**: run r21 (`make signoff` at commit c751d21)
+ended with `SIGNOFF PASS mju`, and the project's own checks passed.
+Revision B is **not signed off**. Its ECO on A's database (run r21) met
+setup and hold and ended `SIGNOFF OPEN` with 14 clock buffer inputs of A's
+frozen tree above its 90 ps limit at SS. Release 1.0 is not made, since B
+is open. The open items are listed under Status.
 
 ## Targets and results
 
@@ -29,28 +28,27 @@ commit it ran at. Revision B is the timing ECO on revision A's routed
 database, with 10 ps of hold uncertainty and a 90 ps transition limit.
 
 The targets and the measured results are given in the following table.
-Revision A's figures come from run r18 (`make signoff` in a clean checkout
-at commit e0e6aa1, which reused run r17's stages up to the post-tree
-repair, since their inputs were unchanged), and revision B's from run r16
-(commit 3fd904f).
+Both columns come from run r21 (`make signoff` at commit c751d21, which
+reused runs r18 and r19's stages up to detailed routing, since their
+inputs were unchanged).
 
-| Target | Limit | Revision A (r18) | Revision B (r16) |
+| Target | Limit | Revision A (r21) | Revision B (r21) |
 |---|---|---|---|
-| Setup at SS, 850 MHz, 35 ps uncertainty | >= 0 | +10.5 ps | +26.9 ps |
-| Hold at SS, TT, FF (A 5 ps, B 10 ps uncertainty) | >= 0 | +0.6 ps FF, +8.8 TT, +24.8 SS | +2.2 ps, worst corner |
-| Maximum transition | A 120 ps, B 90 ps | 157.6 ps, 3 pins over at SS | 112.3 ps, 36 pins over at SS (25 clock), 24 at TT and FF |
-| Insertion delay from the clk pin, SS | <= 350 ps | 329.5 ps | tree frozen from A |
-| Clock pin slew at TT | <= 60 ps | 46.1 ps | see B's sign-off report |
-| Hold buffers | <= 10% of cell area | 2.52% | 3.19% |
-| SLVT share | <= 25% of cells | 1.31% | 1.89% |
-| Static IR drop per rail | <= 2% | 0.94% (5.93 mV) | 0.94% (5.93 mV) |
+| Setup at SS, 850 MHz, 35 ps uncertainty | >= 0 | +10.5 ps | +13.7 ps |
+| Hold at SS, TT, FF (A 5 ps, B 10 ps uncertainty) | >= 0 | +6.6 ps FF, +13.2 TT, +24.9 SS | +0.5 ps FF, +9.2 TT, +22.7 SS |
+| Maximum transition | A 120 ps, B 90 ps | 106.6 ps, none over | 102.3 ps, 14 pins over at SS (all clock), 12 at TT, 13 at FF |
+| Insertion delay from the clk pin, SS | <= 350 ps | 328.0 ps | tree frozen from A |
+| Clock pin slew at TT | <= 60 ps | 45.3 ps | see B's sign-off report |
+| Hold buffers | <= 10% of cell area | 2.52% | 3.00% (ECO stage report) |
+| SLVT share | <= 25% of cells | 1.31% | 1.85% (ECO stage report) |
+| Static IR drop per rail | <= 2% | 0.94% (5.93 mV) | see B's sign-off report |
 | Die area | <= 31,330 um2 | 31,325 um2 (201.42 x 155.52 um) | same outline |
 | Starting utilization | 54% +/- 1 | 53.99% | same |
 | Router markers | 0 | 0 | 0 |
 | DRC | no class beyond a stock block's | no marker | no marker |
-| Instances moved by the ECO | <= 3% | n/a | 36 of 85,664 (0.04%); 1,239 added, 70 resized, 1,365 swapped, 95 swapped after routing |
-| Cells | about 50,000 planned | 72,535 at synthesis, 85,099 placed | |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN (transition pending) | SIGNOFF OPEN in r18 (transition pending) |
+| Instances moved by the ECO | <= 3% | n/a | 4 of 85,238 (0.005%); 1,099 added, 32 resized, 1,399 swapped |
+| Cells | about 50,000 planned | 72,535 at synthesis, 85,101 placed | |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF OPEN (transition pending) |
 
 The first estimate of about 50,000 cells was corrected to the trial
 synthesis at LANES 3 (72,547 cells, run r01), because the cursor's head
@@ -116,25 +114,18 @@ reason are recorded in `runs/`. No RTL change has been made since.
 
 ## Status
 
-The design is not signed off. The items still open are listed in
-`signoff/pending` with their figures:
+Revision A is signed off by run r21. Revision B is not, and its item is
+listed in `signoff/pending` with its figure:
 
-- Transition in revision A: 3 pins above 120 ps at SS (worst 157.6 ps) on
-  the net of a hold buffer that the repair stage adds, a delay cell that
-  delays two loads 28 um apart (run r18). The repair stage now gives such
-  loads a delay cell each; that change was tried up to the reroute and has
-  not been through routing and sign-off. All other checks pass.
-- Transition in revision B: in run r18, 19 pins above 90 ps at SS (worst
-  102.8 ps), 11 at TT and 13 at FF, with routed setup +13.4 ps and hold
-  +1.6 ps at the worst corner, `SIGNOFF OPEN` with electrical alone
-  open (r16: 36 pins at SS, worst 112.3 ps). The
-  slowest are clock buffer inputs on A's trunk, ring root and one upper
-  net, which B keeps frozen. The platform's extraction gives the trunk
-  rule's wider wire no lower resistance (run r17), so these nets need
-  repeaters in A's clock tree stage, judged on an estimate without the
-  width. Equivalence, the frozen table, slack and DRC pass, with 0.03% of
-  instances moved.
-- Release 1.0 has not been made, because neither revision is signed off.
+- Transition in revision B: 14 pins above 90 ps at SS (worst 102.3 ps),
+  12 at TT and 13 at FF, all clock buffer inputs of A's tree, which B
+  keeps frozen (register root, ring root, gate root and one upper net).
+  No signal pin is over. The fix belongs in A's clock tree stage. Run r20
+  tried a trunk repeater and split tree buffers: every clock input came
+  under 90 ps on the global route, but the slowest sink rose to about
+  380 ps there against 349.9 ps for the signed-off tree, above what the
+  350 ps cap allows, so that tree was not taken.
+- Release 1.0 has not been made, because revision B is not signed off.
 
 The sign-off command is used as installed. No check of its own is
 replaced by a project script.
