@@ -877,20 +877,32 @@ parts are given in the following table.
    * - Part
      - Build
    * - Trunk
-     - A BUFx24 beside the ``clk`` pin drives the two roots near the
-       centre of the sinks (about 100 um by 79 um from the core origin),
-       one for the free registers and one for the clock gates. The trunk
-       has a non-default rule on M6 and M7 of three times the minimum width
-       and twice the spacing, since the layout rules forbid an even
-       multiple of the width. The platform's extraction rules give the
-       wider wire the resistance of a minimum-width one (run r17), so the
-       width does not speed the trunk at sign-off. The ``ring_clk`` pin
-       has a BUFx24 of its own in the same way.
+     - A BUFx24 drives the roots near the centre of the sinks (about 100 um
+       by 79 um from the core origin), for the free registers and for the
+       clock gates. It sits in the channel west of the left staging macros,
+       14 um north of their top edge, so that the port's own wire takes the
+       macro row's height and the trunk is about 130 um long. The trunk has
+       a non-default rule on M6 and M7 of three times the minimum width and
+       twice the spacing, since the layout rules forbid an even multiple of
+       the width. The platform's extraction rules give the wider wire the
+       resistance of a minimum-width one (run r17), so the length sets the
+       trunk's slew at sign-off. The ``ring_clk`` pin has a BUFx24 of its
+       own in the same way.
+   * - Roots
+     - A root with eight or more loads has a copy beside it on the same
+       trunk, and each takes the loads on one side of the median along the
+       wider side of their box. The register root and the ring's root are
+       copied after the builder, and the gate root once the clock gates are
+       tapped. A copy adds no stage.
    * - Register tree
      - LVT buffers (BUFx4 to BUFx16f, level 0 BUFx24), sinks clustered by
        24 within 40 um, buffers at most 100 um apart, no dummy loads. The
        builder's root buffer in front of level 0 and its delay buffers in
-       front of the clock gates are taken out.
+       front of the clock gates are taken out. Each leaf buffer moves to a
+       nearer branch net where its SS arrival, plus 0.5 ps per um, is at
+       least 10 ps earlier, with at most 12 leaves on a branch, since the
+       builder's branches serve fixed regions and left some leaves 60 um
+       away (run r23).
    * - Inner nets
      - Every clock net that drives no register clock pin is routed on M6
        and M7. Those above 45 ps at SS on the placement estimate, after
@@ -902,7 +914,8 @@ parts are given in the following table.
      - Each gate is tapped from the tree net whose SS arrival, plus
        0.15 ps per um of wire, is closest to the free registers' mean
        arrival less the depth of the gate's own tree, so that gated
-       registers arrive with the free ones.
+       registers arrive with the free ones. The register roots are left to
+       their branches.
    * - Macro clocks
      - A clock pin of ``fakeregfile_128x64`` is 25 fF, as much as 50
        flops, so each macro has a BUFx16f of its own beside its pins. It is

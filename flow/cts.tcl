@@ -63,7 +63,7 @@ clock_tree_synthesis \
 # The builder puts a root buffer in front of the register tree's level-0
 # buffer at the same place, which costs every register 30 ps, and delay
 # buffers in front of the clock gates. The gates get taps of their own
-# below, so both kinds are taken out.
+# below, so both kinds are taken out, in the ring's tree too.
 proc bypass_buffer {inst} {
   set block [ord::get_db_block]
   set input  [[$inst findITerm A] getNet]
@@ -82,7 +82,7 @@ proc bypass_buffer {inst} {
 
 set bypassed 0
 foreach inst [$block getInsts] {
-  if {[string match delaybuf_* [$inst getName]] || [string match clkbuf_regs_0_* [$inst getName]]} {
+  if {[string match delaybuf_* [$inst getName]] || [string match clkbuf_regs_* [$inst getName]]} {
     bypass_buffer $inst
     incr bypassed
   }
@@ -94,8 +94,8 @@ puts "cts: $bypassed root and delay buffers bypassed"
 # ----------------------------------------------------------------------------
 
 # The roots of the register tree and of the clock gates' tree sit near the
-# centre of the sinks, about 150 um from the corner pin. A BUFx24 at the pin
-# drives that wire on M6 and M7, with double width and spacing to keep its
+# centre of the sinks, about 170 um from the corner pin. A BUFx24 drives
+# that wire on M6 and M7, with double width and spacing to keep its
 # resistance and coupling down. The ring clock gets the same, since its
 # pin's driver alone gave its root a 134 ps transition. The rule covers M6
 # and M7 only: at double width on every layer, the via stacks down to the
@@ -104,7 +104,7 @@ puts "cts: $bypassed root and delay buffers bypassed"
 # multiple on M6 and M7 (M6.W.3 at double width in run r14).
 create_ndr -name clock_trunk -spacing {M6:M7 *2} -width {M6:M7 *3}
 
-proc build_trunk {port trunk_name driver_name} {
+proc build_trunk {port trunk_name driver_name inset} {
   set block [ord::get_db_block]
   set port_net  [$block findNet $port]
   set trunk_net [odb::dbNet_create $block $trunk_name]
@@ -116,7 +116,7 @@ proc build_trunk {port trunk_name driver_name} {
 
   set driver [odb::dbInst_create $block [[ord::get_db] findMaster BUFx24_ASAP7_75t_L] $driver_name]
   set pin_box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
-  $driver setLocation [expr {[$pin_box xMin] + 1000}] [expr {[$pin_box yMax] + 1000}]
+  $driver setLocation [expr {[$pin_box xMin] + 1000}] [expr {[$pin_box yMax] + $inset}]
   $driver setPlacementStatus PLACED
   [$driver findITerm A] connect $port_net
   [$driver findITerm Y] connect $trunk_net
@@ -134,8 +134,28 @@ proc build_trunk {port trunk_name driver_name} {
   }
 }
 
-build_trunk clk clknet_trunk clkbuf_trunk
-build_trunk ring_clk clknet_ring_trunk clkbuf_ring_trunk
+# The extraction gives the trunk's wide wire the resistance of a minimum
+# one, so at 170 um its far end read 98 ps at SS (run r21), over revision
+# B's 90 ps. Each driver therefore sits in the channel west of the left
+# staging macros, 14 um north of their top edge, which takes the macro
+# row's height off the trunk and puts it on the port's own wire.
+proc trunk_inset {port} {
+  set block [ord::get_db_block]
+  set pin_box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set macro_top [$pin_box yMax]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[[$inst getMaster] isBlock] && [$box xMin] < $pin_x + 20000 && [$box yMin] < [$pin_box yMax] + 5000} {
+      set macro_top [expr {max($macro_top, [$box yMax])}]
+    }
+  }
+  return [expr {$macro_top - [$pin_box yMax] + round($::trunk_clearance * 1000)}]
+}
+
+set trunk_clearance 14.0
+build_trunk clk clknet_trunk clkbuf_trunk [trunk_inset clk]
+build_trunk ring_clk clknet_ring_trunk clkbuf_ring_trunk [trunk_inset ring_clk]
 
 # ----------------------------------------------------------------------------
 # Constraints after the tree
@@ -241,12 +261,14 @@ proc tap_clock_gates {} {
     set depth [expr {[mean_arrival $sinks] - $gate_arrival}]
     set target [expr {$free_mean - $depth}]
 
-    # The trunk itself is left to the two roots
+    # The trunk is left to the roots, and the register roots (the builder's
+    # clknet_0_*_regs nets) to their branches: a gate 60 um off a register
+    # root loaded its copy's far inputs to 95 ps on the global route
     lassign [$gate getLocation] gate_x gate_y
     set best ""
     foreach candidate $clock_tree {
       lassign $candidate net arrival x y
-      if {[$net getName] eq "clknet_trunk"} {
+      if {[$net getName] eq "clknet_trunk" || [string match clknet_0_*_regs* [$net getName]]} {
         continue
       }
       set distance [expr {(abs($x - $gate_x) + abs($y - $gate_y)) / 1000.0}]
@@ -264,6 +286,139 @@ proc tap_clock_gates {} {
   }
 }
 
+# ----------------------------------------------------------------------------
+# Root copies and leaf taps
+# ----------------------------------------------------------------------------
+
+# A root that feeds eight or more loads across the die drives about 300 um
+# of wire, and its far loads read 97 ps at SS (run r21). Such a root gets a
+# copy beside it on the same trunk, and each takes the loads on one side of
+# the median along the wider side of their box. The copy adds no stage.
+proc split_root {inst} {
+  set block [ord::get_db_block]
+  set net [[$inst findITerm Y] getNet]
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  set xs [lmap iterm $loads {lindex [[$iterm getInst] getLocation] 0}]
+  set ys [lmap iterm $loads {lindex [[$iterm getInst] getLocation] 1}]
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set ordered [lsort -integer -index 1 [lmap iterm $loads {list $iterm [lindex [[$iterm getInst] getLocation] $axis]}]]
+  set half [expr {[llength $ordered] / 2}]
+
+  set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_copy"]
+  set copy_net [odb::dbNet_create $block "[$net getName]_copy"]
+  $copy_net setSigType CLOCK
+  [$copy findITerm A] connect [[$inst findITerm A] getNet]
+  [$copy findITerm Y] connect $copy_net
+  foreach entry [lrange $ordered $half end] {
+    set iterm [lindex $entry 0]
+    $iterm disconnect
+    $iterm connect $copy_net
+  }
+  $copy setLocation {*}[$inst getLocation]
+  $copy setPlacementStatus PLACED
+  puts [format "cts: %s split, %d and %d loads" [$net getName] $half [expr {[llength $ordered] - $half}]]
+}
+
+proc split_roots {trunk_name} {
+  set block [ord::get_db_block]
+  foreach iterm [[$block findNet $trunk_name] getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set root [$iterm getInst]
+    if {[string match *_copy [$root getName]] || [$block findInst "[$root getName]_copy"] ne "NULL"} {
+      continue
+    }
+    set loads 0
+    foreach load [[[$root findITerm Y] getNet] getITerms] {
+      incr loads [$load isInputSignal]
+    }
+    if {$loads >= $::root_loads} {
+      split_root $root
+    }
+  }
+}
+
+set root_loads 8
+split_roots clknet_trunk
+split_roots clknet_ring_trunk
+
+# The builder's branch buffers serve fixed regions, and some leaves were
+# left on a branch 60 um away (clknet_5_1__leaf_clk_regs in run r21, whose
+# leaves read 102 ps at SS and whose registers were the latest at 328 ps).
+# Each leaf buffer of the free tree moves to a nearer branch net where its
+# arrival, plus 0.5 ps per um to the leaf, is at least 10 ps lower, and no
+# branch takes more than 12 leaves.
+proc retap_leaves {trunk_name} {
+  set block [ord::get_db_block]
+  set leaves {}
+  set branches [dict create]
+  foreach entry [tree_nets $trunk_name arrival_max_rise] {
+    lassign $entry net arrival x y
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set leaf 1
+      foreach load [[[$inst findITerm Y] getNet] getITerms] {
+        set master [[$load getInst] getMaster]
+        if {[$load isInputSignal] && (![$load isClocked] || [string match ICG* [$master getName]] || [$master isBlock])} {
+          set leaf 0
+        }
+      }
+      if {$leaf} {
+        lappend leaves $inst
+        dict lappend branches [$net getName] $inst
+        dict set places [$net getName] [list $net $arrival $x $y]
+      }
+    }
+  }
+
+  set moved 0
+  foreach leaf $leaves {
+    lassign [$leaf getLocation] leaf_x leaf_y
+    set input [$leaf findITerm A]
+    set current [[$input getNet] getName]
+    set costs {}
+    dict for {name place} $places {
+      lassign $place net arrival x y
+      set distance [expr {(abs($x - $leaf_x) + abs($y - $leaf_y)) / 1000.0}]
+      lappend costs [list $name [expr {$arrival + $::leaf_wire_cost * $distance}] $distance]
+    }
+    set costs [lsort -real -index 1 $costs]
+    lassign [lindex $costs [lsearch -exact -index 0 $costs $current]] _ current_cost current_distance
+    foreach option $costs {
+      lassign $option name cost distance
+      if {$name eq $current || $cost > $current_cost - $::leaf_gain} {
+        break
+      }
+      if {$distance >= $current_distance || [llength [dict get $branches $name]] >= $::leaf_limit} {
+        continue
+      }
+      $input disconnect
+      $input connect [lindex [dict get $places $name] 0]
+      dict lappend branches $name $leaf
+      dict set branches $current [lsearch -all -inline -not -exact [dict get $branches $current] $leaf]
+      puts [format "cts: %s from %s (%.1f um) to %s (%.1f um), %.1f ps earlier" [$leaf getName] \
+        $current $current_distance $name $distance [expr {$current_cost - $cost}]]
+      incr moved
+      break
+    }
+  }
+  puts "cts: $moved leaf buffers on nearer branch nets"
+}
+
+set leaf_wire_cost 0.5
+set leaf_gain      10.0
+set leaf_limit     12
+estimate_parasitics -placement
+retap_leaves clknet_trunk
+estimate_parasitics -placement
+
+# First taps
 tap_clock_gates
 
 # Tree buffers that the gates left without loads
@@ -394,6 +549,9 @@ dict for {name entries} $macro_pins {
 # so the gates are tapped once more. Their registers and macros move
 # together, and the free tree's macros keep their leads.
 tap_clock_gates
+
+# The gates now hang on the gate root, which feeds them across the die
+split_roots clknet_trunk
 
 # ----------------------------------------------------------------------------
 # Clock drivers sized for transition
