@@ -33,6 +33,8 @@ r18   full run and sign-off     e0e6aa1      +10.5  0     +0.6   0        0     
 r19   repair stage, sign-off    9d6f4cb      +10.5  0     -0.7   0        0     18,570         r19_hold_copies
 r20   clock tree, trials        e2a5a29      +21.3  --    +5.0   0        --    --             r20_clock_split
 r21   repair stage, sign-off    c751d21      +10.5  0     +6.6   0        0     18,570         r21_signoff
+r22   clean run and sign-off    7e34a26      +10.5  0     +6.6   0        0     18,570         r22_clean_signoff
+r23   clock tree, trials        9c3e881      +5.5   0     +5.1   0        --    --             r23_clock_copies
 ===== ========================= ============ ====== ===== ====== ======== ===== ============== =====================
 
 Areas of r01 include the 6,609 um2 of macros. The r03 rows ran on the
@@ -68,8 +70,9 @@ made by ``scripts/ir_map.py``.
 
 ``signoff.csv`` holds the main figures of the full sign-off runs, as
 written by ``signoff run signoff/mju.toml --record`` (revision A) and
-``signoff run signoff/mju_b.toml --record`` (revision B), both from r21.
+``signoff run signoff/mju_b.toml --record`` (revision B), both from r22.
 
 Run r19 reused r18's stages up to detailed routing, and run r21 r19's,
-both by content. The r20 figures come from the global route stage of its
-last trial.
+both by content. Run r22 built every stage from an empty build folder. The
+r20 and r23 figures come from the global route stage of their last trial
+(setup and hold as that stage reports them, with the width credit).

@@ -112,6 +112,10 @@ and +5.0 ps)::
    worst slack max 5.5
    worst slack min 5.1
 
+A detailed route of T8 was started beside run r22's sign-off of revision
+B, and the kernel stopped it for lack of memory after 11 minutes, at 70%
+of its first pass (the router held 25 GB). It was not started again.
+
 What was not run: detailed routing, extraction and sign-off of any of these
 trees. The figures above predict the routed tree only through r18's
 estimate-to-routed ratios.

@@ -10,16 +10,22 @@ accelerator's 16-bit register ring. The block is one flat ASAP7 design with
 
 ![Layout](runs/layout_routed.png)
 
-Final layout of revision A (run r18, the same clock tree and placement as the signed-off run r21): the 20 SRAM macros along the south,
-east and north edges, the clock wires from the south-west corner, and the
-M8/M9 power mesh.
+Final layout of revision A (run r18, the same clock tree and placement as
+the signed-off run r22): the 20 SRAM macros along the south, east and north
+edges, the clock wires from the south-west corner, and the M8/M9 power
+mesh.
 
-Revision A is **signed off**: run r21 (`make signoff` at commit c751d21)
-ended with `SIGNOFF PASS mju`, and the project's own checks passed.
-Revision B is **not signed off**. Its ECO on A's database (run r21) met
-setup and hold and ended `SIGNOFF OPEN` with 14 clock buffer inputs of A's
-frozen tree above its 90 ps limit at SS. Release 1.0 is not made, since B
-is open. The open items are listed under Status.
+Revision A is **signed off**: run r22 (`make signoff` from an empty build
+folder at commit 7e34a26) ended with `SIGNOFF PASS mju`, and the project's
+own checks passed. Revision B is **not signed off**. Its ECO on A's database
+(run r22) met setup and hold and ended `SIGNOFF OPEN` with clock buffer
+inputs of A's frozen tree above its 90 ps limit. Release 1.0 is not made,
+since B is open. The open items are listed under Status.
+
+The clock tree stage at the head of this repository is newer than the
+signed-off run. It was changed for revision B's slews after run r22
+(commit 9c3e881, run r23) and has been run to global route only, so the
+figures below belong to the tree of run r22 until a full run is made.
 
 ## Targets and results
 
@@ -28,11 +34,10 @@ commit it ran at. Revision B is the timing ECO on revision A's routed
 database, with 10 ps of hold uncertainty and a 90 ps transition limit.
 
 The targets and the measured results are given in the following table.
-Both columns come from run r21 (`make signoff` at commit c751d21, which
-reused runs r18 and r19's stages up to detailed routing, since their
-inputs were unchanged).
+Both columns come from run r22 (`make signoff` from an empty build folder
+at commit 7e34a26).
 
-| Target | Limit | Revision A (r21) | Revision B (r21) |
+| Target | Limit | Revision A (r22) | Revision B (r22) |
 |---|---|---|---|
 | Setup at SS, 850 MHz, 35 ps uncertainty | >= 0 | +10.5 ps | +13.7 ps |
 | Hold at SS, TT, FF (A 5 ps, B 10 ps uncertainty) | >= 0 | +6.6 ps FF, +13.2 TT, +24.9 SS | +0.5 ps FF, +9.2 TT, +22.7 SS |
@@ -102,9 +107,10 @@ abstract, SPEF, Liberty models at SS, TT and FF, SDC by mode, in
 run signoff/mju.toml --record` and the project's own checks (`make targets
 scan-shift four-state`). Beside these it builds revision B (`make
 views-b`) and runs `signoff run signoff/mju_b.toml --record`, logged to
-`build/mju/signoff_b.log`. Through revision A's
-sign-off it takes about 2 h 40 min on eight threads (run r15), most of it
-in the route and repair stages.
+`build/mju/signoff_b.log`. From an empty build folder it takes about
+3 h 20 min on eight threads through revision A's sign-off and 4 h 40 min
+with revision B's (run r22), most of it in the route and the two repair
+stages.
 
 ## RTL freeze
 
@@ -114,17 +120,21 @@ reason are recorded in `runs/`. No RTL change has been made since.
 
 ## Status
 
-Revision A is signed off by run r21. Revision B is not, and its item is
+Revision A is signed off by run r22. Revision B is not, and its item is
 listed in `signoff/pending` with its figure:
 
 - Transition in revision B: 14 pins above 90 ps at SS (worst 102.3 ps),
-  12 at TT and 13 at FF, all clock buffer inputs of A's tree, which B
-  keeps frozen (register root, ring root, gate root and one upper net).
-  No signal pin is over. The fix belongs in A's clock tree stage. Run r20
-  tried a trunk repeater and split tree buffers: every clock input came
-  under 90 ps on the global route, but the slowest sink rose to about
-  380 ps there against 349.9 ps for the signed-off tree, above what the
-  350 ps cap allows, so that tree was not taken.
+  12 at TT and 13 at FF (run r22), all clock buffer inputs of
+  A's tree, which B keeps frozen (the trunk, the register root, the ring
+  root and one upper net). No signal pin is over. The fix belongs in A's
+  clock tree stage. Run r20's trunk repeater cleared the inputs but added a
+  stage to every sink (about 380 ps on the global route against 349.9 ps).
+  Run r23 moved the trunk drivers north of the macro row, copied the roots
+  with eight or more loads and moved leaf buffers to nearer branches: on
+  the global route no clock input reads above 90 ps and the slowest sink
+  reads 348.0 ps. That tree is committed (9c3e881) but not yet routed or
+  signed off, and revision A needs a new sign-off with it, since B starts
+  from A's database.
 - Release 1.0 has not been made, because revision B is not signed off.
 
 The sign-off command is used as installed. No check of its own is
