@@ -102,22 +102,35 @@ the clocks are bounded to 1,176 ps without a hold check in both modes.
 ========
 
 ``clk`` enters at the south-west corner and ``ring_clk`` on the south edge
-among the ring pins, both on M7. Each pin drives one ``BUFx24_ASAP7_75t_L``
-beside it, which drives a trunk of three times the minimum width and twice
-the spacing to the root of its tree near the centre of its sinks. The inner nets of both trees are
-routed on M6 and M7 (run r08), and the port registers get no intentional
+among the ring pins, both on M7. Each pin drives a wire of about 50 um
+north, past the left staging macros, to a ``BUFx24_ASAP7_75t_L`` in the
+channel west of them. That buffer drives a trunk of three times the
+minimum width and twice the spacing on M6 and M7 to the roots of its tree
+near the centre of its sinks. The port's own wire and the buffer's input
+load the accelerator's clock driver with about 9.7 fF at ``clk`` and
+about 10.8 fF at ``ring_clk`` (SPEF of run r24). Every inner net of both
+trees is routed on M6 and M7, and the port registers get no intentional
 skew.
 
-The ``clk`` figures of the tree are given in the following table, with the
-insertion delay defined as in Nueces-MJU specification, section 13.
+The ``clk`` and ``ring_clk`` figures of the tree are given in the following
+table, with the insertion delay defined as in Nueces-MJU specification,
+section 13. They come from the project's target script on the final
+database of run r24, with its extracted parasitics.
 
-============================== ============================ ============================ =======
-Figure                         SS                           FF                           Limit
-============================== ============================ ============================ =======
-Insertion delay, slowest sink  329.5 ps (run r18)           228.3 ps (run r18)           350 ps
-Mean arrival at the registers  281.1 ps (run r18)           183.3 ps (run r18)           none
-Port skew about the mean       43.6 ps, worst corner (r18)  included at left             none
-============================== ============================ ============================ =======
+========================= ======== ======== ======
+Figure                    SS       FF       Limit
+========================= ======== ======== ======
+``clk`` slowest sink      330.2 ps 212.1 ps 350 ps
+``clk`` mean arrival      280.5 ps 177.1 ps none
+``clk`` earliest sink     223.2 ps 143.1 ps none
+``ring_clk`` slowest sink 240.7 ps 138.8 ps none
+``ring_clk`` mean arrival 195.2 ps 117.3 ps none
+========================= ======== ======== ======
+
+The port registers of ``clk`` lie within 40.3 ps of the mean arrival at
+the worst corner (sign-off command, run r24). Revision B keeps the tree,
+and its slowest sink reads 332.5 ps at SS and 214.4 ps at FF, since the
+ECO's new cells and wires change the parasitics around the tree.
 
 Because the budgets count from the mean arrival, the accelerator sees the
 block as one clock sink with that latency, its port registers spread about
@@ -140,8 +153,8 @@ pair, at a pitch of 10.6 um. The 19 pairs, and thus 19 ``VDD`` and 19
 ``VSS`` pins, span x = 4 um to 197 um (run r12). M8 and M9 carry no
 signals.
 
-At the workload the sign-off power check counts 96.5 mW, of which 80.1 mW
-is in the macros (run r18). The block's own static drop, measured from its M9
+At the workload the sign-off power check counts 96.5 mW, of which
+80.1 mW is in the macros (run r24). The block's own static drop, measured from its M9
 pins, is given in the following table. The drop of the accelerator's grid
 down to these pins adds to it, so the 2% is shared between the two levels,
 and the accelerator's grid may drop at most the difference.
@@ -149,8 +162,8 @@ and the accelerator's grid may drop at most the difference.
 ======== ============================== ==============
 Rail     Drop from the M9 pins at SS    Limit
 ======== ============================== ==============
-``VDD``  0.94%, 5.93 mV (run r18)       2% (12.6 mV)
-``VSS``  0.93%, 5.88 mV (run r18)       2% (12.6 mV)
+``VDD``  0.94%, 5.93 mV (run r24)       2% (12.6 mV)
+``VSS``  0.93%, 5.88 mV (run r24)       2% (12.6 mV)
 ======== ============================== ==============
 
 ====================
@@ -239,13 +252,18 @@ Sign-off name        ``mju``                            ``mju_b``
 
 Revision B must stay equivalent to the unchanged RTL and meet setup at SS.
 Sections 3, 4, 6 and 7 hold for both revisions, and B's views replace A's
-one for one. Revision B's figures are given in the following table.
+one for one. The sign-off figures of both revisions from run r24 are
+given in the following table, each judged at its own revision's limits.
 
-================================ ============== ==============================
-Figure                           Limit          Revision B
-================================ ============== ==============================
-Worst setup slack at SS          0 ps or more   +26.9 ps (run r16)
-Worst hold slack at SS, TT, FF   0 ps or more   +2.2 ps (run r16)
-Worst transition at SS           90 ps          112.3 ps (run r16)
-Instances changed by the ECO     3%             0.04% moved (run r16)
-================================ ============== ==============================
+========================== ================= ========== ====================
+Figure                     Limit             Revision A Revision B
+========================== ================= ========== ====================
+Worst setup slack at SS    0 ps or more      +20.8 ps   +17.5 ps
+Worst hold slack at FF     0 ps or more      +5.8 ps    +1.5 ps
+Worst hold slack at TT     0 ps or more      +12.5 ps   +9.7 ps
+Worst hold slack at SS     0 ps or more      +25.1 ps   +23.1 ps
+Hold uncertainty                             5 ps       10 ps
+Worst transition           A 120 ps, B 90 ps 100.6 ps   88.4 ps
+Static IR drop, worse rail 2%                0.94%      0.94%
+Instances moved by the ECO 3%                none       4 of 86,195 (0.005%)
+========================== ================= ========== ====================

@@ -928,7 +928,7 @@ the project's target script and given in the run records. The remaining
 hold is repaired with the kit's delay cells (HB1xp67 to HB4xp67), which the
 flow frees for hold repair alone, on extracted parasitics after the last
 change to the tree. The insertion delay of the routed tree is given in
-run r22.
+run r24.
 
 Intentional skew follows these rules:
 

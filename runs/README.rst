@@ -35,6 +35,7 @@ r20   clock tree, trials        e2a5a29      +21.3  --    +5.0   0        --    
 r21   repair stage, sign-off    c751d21      +10.5  0     +6.6   0        0     18,570         r21_signoff
 r22   clean run and sign-off    7e34a26      +10.5  0     +6.6   0        0     18,570         r22_clean_signoff
 r23   clock tree, trials        9c3e881      +5.5   0     +5.1   0        --    --             r23_clock_copies
+r24   clean run, release        b3942c3      +20.8  0     +5.8   0        0     18,559         r24_release_signoff
 ===== ========================= ============ ====== ===== ====== ======== ===== ============== =====================
 
 Areas of r01 include the 6,609 um2 of macros. The r03 rows ran on the
@@ -64,15 +65,17 @@ command's, read as for r15.
 
 The picture ``layout_placed.png`` shows the repaired placement of r03 (cell
 and macro outlines only), and ``layout_routed.png`` the final database of
-r18 with its macros, clock wires and M8/M9 straps, both made by
+r24 with its macros, clock wires and M8/M9 straps, both made by
 ``scripts/layout_picture.py``. ``ir_vss.png`` is the VSS drop map of r15,
 made by ``scripts/ir_map.py``.
 
 ``signoff.csv`` holds the main figures of the full sign-off runs, as
 written by ``signoff run signoff/mju.toml --record`` (revision A) and
-``signoff run signoff/mju_b.toml --record`` (revision B), both from r22.
+``signoff run signoff/mju_b.toml --record`` (revision B), both from r24.
 
 Run r19 reused r18's stages up to detailed routing, and run r21 r19's,
 both by content. Run r22 built every stage from an empty build folder. The
 r20 and r23 figures come from the global route stage of their last trial
 (setup and hold as that stage reports them, with the width credit).
+Run r24 built every stage from an empty build folder, and its figures are
+the sign-off command's for revision A, read as for r15.

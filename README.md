@@ -10,54 +10,94 @@ accelerator's 16-bit register ring. The block is one flat ASAP7 design with
 
 ![Layout](runs/layout_routed.png)
 
-Final layout of revision A (run r18, the same clock tree and placement as
-the signed-off run r22): the 20 SRAM macros along the south, east and north
-edges, the clock wires from the south-west corner, and the M8/M9 power
-mesh.
+Final layout of revision A (run r24): the 20 SRAM macros along the south,
+east and north edges, the clock wires from the south-west corner, and the
+M8/M9 power mesh.
 
-Revision A is **signed off**: run r22 (`make signoff` from an empty build
-folder at commit 7e34a26) ended with `SIGNOFF PASS mju`, and the project's
-own checks passed. Revision B is **not signed off**. Its ECO on A's database
-(run r22) met setup and hold and ended `SIGNOFF OPEN` with clock buffer
-inputs of A's frozen tree above its 90 ps limit. Release 1.0 is not made,
-since B is open. The open items are listed under Status.
-
-The clock tree stage at the head of this repository is newer than the
-signed-off run. It was changed for revision B's slews after run r22
-(commit 9c3e881, run r23) and has been run to global route only, so the
-figures below belong to the tree of run r22 until a full run is made.
+Both revisions are **signed off** by run r24, which built them with `make
+signoff` from an empty build folder at commit b3942c3: `SIGNOFF PASS mju`
+for revision A and `SIGNOFF PASS mju_b` for revision B, the timing ECO on
+A's routed database, and the project's own checks passed. Release 1.0 is
+made from that run (see below).
 
 ## Targets and results
 
-Each figure names the run that produced it (see `runs/README.rst`) and the
-commit it ran at. Revision B is the timing ECO on revision A's routed
-database, with 10 ps of hold uncertainty and a 90 ps transition limit.
+Revision B is the timing ECO on revision A's routed database, with 10 ps of
+hold uncertainty and a 90 ps transition limit. The targets and the
+measured results are given in the following table. Every figure comes
+from run r24 (`make signoff` from an empty build folder at commit
+b3942c3), as the sign-off command or the project's target script reports
+it.
 
-The targets and the measured results are given in the following table.
-Both columns come from run r22 (`make signoff` from an empty build folder
-at commit 7e34a26).
-
-| Target | Limit | Revision A (r22) | Revision B (r22) |
+| Target | Limit | Revision A (r24) | Revision B (r24) |
 |---|---|---|---|
-| Setup at SS, 850 MHz, 35 ps uncertainty | >= 0 | +10.5 ps | +13.7 ps |
-| Hold at SS, TT, FF (A 5 ps, B 10 ps uncertainty) | >= 0 | +6.6 ps FF, +13.2 TT, +24.9 SS | +0.5 ps FF, +9.2 TT, +22.7 SS |
-| Maximum transition | A 120 ps, B 90 ps | 106.6 ps, none over | 102.3 ps, 14 pins over at SS (all clock), 12 at TT, 13 at FF |
-| Insertion delay from the clk pin, SS | <= 350 ps | 328.0 ps | tree frozen from A |
-| Clock pin slew at TT | <= 60 ps | 45.3 ps | see B's sign-off report |
-| Hold buffers | <= 10% of cell area | 2.52% | 3.00% (ECO stage report) |
-| SLVT share | <= 25% of cells | 1.31% | 1.85% (ECO stage report) |
-| Static IR drop per rail | <= 2% | 0.94% (5.93 mV) | see B's sign-off report |
+| Setup at SS, 850 MHz, 35 ps uncertainty | >= 0 | +20.8 ps | +17.5 ps |
+| Hold at FF, TT, SS (A 5 ps, B 10 ps uncertainty) | >= 0 | +5.8, +12.5, +25.1 ps | +1.5, +9.7, +23.1 ps |
+| Maximum transition | A 120 ps, B 90 ps | 100.6 ps, none over | 88.4 ps, none over |
+| Insertion delay from the clk pin | <= 350 ps | 330.2 ps SS, 212.1 ps FF | 332.5 ps SS, 214.4 ps FF (A's tree) |
+| Clock pin slew at TT | <= 60 ps | 42.2 ps | 44.0 ps |
+| Hold buffers | <= 10% of cell area | 2.36% | 2.89% |
+| SLVT share | <= 25% of cells | 1.31% | 1.82% |
+| Static IR drop per rail | <= 2% | 0.94% (5.93 mV) | 0.94% (5.93 mV) |
 | Die area | <= 31,330 um2 | 31,325 um2 (201.42 x 155.52 um) | same outline |
 | Starting utilization | 54% +/- 1 | 53.99% | same |
 | Router markers | 0 | 0 | 0 |
 | DRC | no class beyond a stock block's | no marker | no marker |
-| Instances moved by the ECO | <= 3% | n/a | 4 of 85,238 (0.005%); 1,099 added, 32 resized, 1,399 swapped |
-| Cells | about 50,000 planned | 72,535 at synthesis, 85,101 placed | |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF OPEN (transition pending) |
+| Instances moved by the ECO | <= 3% | n/a | 4 of 86,195 (0.005%); 1,187 added, 1,447 resized or swapped |
+| Cells | about 50,000 planned | 72,535 at synthesis, 85,008 placed | 86,195 placed |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
 
 The first estimate of about 50,000 cells was corrected to the trial
 synthesis at LANES 3 (72,547 cells, run r01), because the cursor's head
 queues and the normalizer pipelines are larger than planned.
+
+Timing and power that involve the SRAM macros are estimates, since the
+macros' timing views are typical only and their power is the
+specification's full-load figure. The static IR drop rests on that power.
+
+## Release 1.0
+
+Release 1.0 is made from commit b3942c3, which run r24 built and signed
+off. The commit that adds this section changes only documents, run records
+and the pending list.
+It contains revision A (`mju`) and revision B (`mju_b`), each with the
+views that `make views` and `make views-b` write: GDS, LEF abstract,
+netlists with and without physical cells, SPEF, Liberty at SS, TT and FF,
+and SDC by mode, as Nueces-MJU integration notes, section 2, lists them.
+
+The release runs `signoff run signoff/mju.toml --release` and `signoff
+run signoff/mju_b.toml --release`, with nothing on the pending list, ended
+with `SIGNOFF PASS mju: 29 passed` and `SIGNOFF PASS mju_b: 30 passed`.
+
+## Revision B's ECO
+
+Revision B's ECO starts from revision A's final database of run r24. The
+figures before it are A's sign-off figures with B's 10 ps of hold
+uncertainty, that is 5 ps less hold slack on every path, and the target
+script's count of nets above 90 ps. The figures after it are B's sign-off
+figures. Hold is the same in the `func` and `shift` modes at each corner,
+and no endpoint fails in either, so the total negative slack is 0 in
+every case. They are given in the following table.
+
+| Figure | A at B's limits (before) | B (after) |
+|---|---|---|
+| Hold WNS at FF, both modes | +0.8 ps | +1.5 ps |
+| Hold WNS at TT, both modes | +7.5 ps | +9.7 ps |
+| Hold WNS at SS, both modes | +20.1 ps | +23.1 ps |
+| Hold TNS and failing endpoints, every corner | 0 ps, none | 0 ps, none |
+| Nets above 90 ps | 882 signal nets, no clock net | none |
+| Worst transition | 100.6 ps at SS | 88.4 ps at SS |
+| Setup WNS at SS | +20.8 ps | +17.5 ps |
+| Cells added | | 1,187 |
+| Cells resized or swapped | | 1,447 (25 resized in place, the rest Vt swaps) |
+| Instances moved | | 4 of 86,195 (0.005%) |
+| Hold buffers | 2.36% of cell area | 2.89% |
+| SLVT | 1.31% of cells | 1.82% |
+
+The ECO swaps Vt on the slow nets first (1,348 swaps in its first step),
+resizes 25 drivers in place, and then adds buffers halfway on the nets
+still slow and hold buffers where the swaps cost hold. Its last step swaps
+85 more cells after the reroute. Run r24's record gives the steps.
 
 ## Repository
 
@@ -108,8 +148,8 @@ run signoff/mju.toml --record` and the project's own checks (`make targets
 scan-shift four-state`). Beside these it builds revision B (`make
 views-b`) and runs `signoff run signoff/mju_b.toml --record`, logged to
 `build/mju/signoff_b.log`. From an empty build folder it takes about
-3 h 20 min on eight threads through revision A's sign-off and 4 h 40 min
-with revision B's (run r22), most of it in the route and the two repair
+3 h 14 min on eight threads through revision A's sign-off and 4 h 44 min
+with revision B's (run r24), most of it in the route and the two repair
 stages.
 
 ## RTL freeze
@@ -118,24 +158,20 @@ The RTL is frozen at commit 077982a. From then on an RTL change needs a
 reason from a report, a review or a failing test, and the change and its
 reason are recorded in `runs/`. No RTL change has been made since.
 
-## Status
+## Open items
 
-Revision A is signed off by run r22. Revision B is not, and its item is
-listed in `signoff/pending` with its figure:
+No item is on the pending list. The following are known limits of the
+sign-off, as the sign-off command reports them:
 
-- Transition in revision B: 14 pins above 90 ps at SS (worst 102.3 ps),
-  12 at TT and 13 at FF (run r22), all clock buffer inputs of
-  A's tree, which B keeps frozen (the trunk, the register root, the ring
-  root and one upper net). No signal pin is over. The fix belongs in A's
-  clock tree stage. Run r20's trunk repeater cleared the inputs but added a
-  stage to every sink (about 380 ps on the global route against 349.9 ps).
-  Run r23 moved the trunk drivers north of the macro row, copied the roots
-  with eight or more loads and moved leaf buffers to nearer branches: on
-  the global route no clock input reads above 90 ps and the slowest sink
-  reads 348.0 ps. That tree is committed (9c3e881) but not yet routed or
-  signed off, and revision A needs a new sign-off with it, since B starts
-  from A's database.
-- Release 1.0 has not been made, because revision B is not signed off.
+- The SRAM macros' timing views are typical only, so every path through a
+  macro is an estimate.
+- The macros' power is the specification's full-load estimate, so the
+  power and the static IR drop are estimates.
+- One set of RC rules serves the slow and the fast corner.
+- The kit has no antenna rules, so the antenna check does not apply.
+- The DRC deck runs on 68 of the die's 336 windows in each run, and the
+  markers in the 19 rules that stock blocks also break are not judged.
+- The macros are black boxes in DRC and LVS, taken as their LEF pins.
 
 The sign-off command is used as installed. No check of its own is
 replaced by a project script.
