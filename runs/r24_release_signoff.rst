@@ -63,6 +63,47 @@ sign-off its load pin ``clkbuf_0_clk/A`` is the worst clock input, 81.3 ps
 at FF in A and 83.6 ps at FF in B. The slowest sink is 2.2 ps later than r22's and 19.8 ps
 under the cap.
 
+Clock arrivals by branch
+========================
+
+``scripts/clock_report.tcl`` was run after the run on A's and B's final
+databases, each with its own SPEF from ``make views`` and ``make
+views-b``. The arrivals by branch are given in the
+following table (ps, SS late with derate, FF early), with the slowest sink
+of each branch in run r13's routed tree before the repair stage (run r08)
+for comparison.
+
+=================================== ====== ========== ======= ====== ====== ====== ========
+Branch                              Sinks  r13 SS max SS mean SS max FF min FF max B SS max
+=================================== ====== ========== ======= ====== ====== ====== ========
+free registers                      6,959  356.9      267.2   302.3  131.5  168.7  303.1
+macro clock pins                    34     274.7      250.9   259.3  122.2  144.3  260.6
+``u_counters.u_counter_gate``       228    306.8      257.7   262.1  133.5  138.6  262.1
+``u_counters.u_snapshot_gate``      228    303.4      256.0   257.8  133.3  136.2  258.6
+``u_emitter.u_clock_gate``          428    285.0      275.3   282.5  140.7  144.9  283.5
+``u_left_normalizer.u_clock_gate``  1,964  357.4      301.4   311.4  154.5  169.0  313.0
+``u_left_staging.u_clock_gate``     422    292.5      281.1   289.1  143.4  155.2  290.1
+``u_right_normalizer.u_clock_gate`` 1,964  338.7      311.8   330.2  156.8  179.9  332.5
+``u_right_staging.u_clock_gate``    422    298.9      283.5   290.0  146.4  154.8  290.0
+``u_run_buffer.u_clock_gate``       191    319.4      294.2   300.1  145.8  155.5  301.0
+all sinks                           12,840 357.4              330.2  122.2  179.9  332.5
+=================================== ====== ========== ======= ====== ====== ====== ========
+
+The trunk driver's output arrives at 60.4 ps at SS and 27.6 ps at FF
+(``ring_clk``: 64.8 and 29.6 ps). The spread over all sinks is 107.0 ps
+at SS and 57.7 ps at FF. The gated branches' means lie from 11.2 ps before
+to 44.6 ps after the free registers' mean at SS, and the two normalizer
+branches, which hold 3,928 sinks, are the latest, as they were in r13.
+The target script's 212.1 ps at FF is the late arrival with derate, so
+it lies above this table's early FF maximum.
+
+The hold slack of A's final database spread as follows over its 27,710
+timed endpoints: none below 0, 42 from 0 to 10 ps, 6,120 from 10 to 20 ps,
+16,669 from 20 to 50 ps and 4,879 above. The script reads A's constraints,
+so for B's database, read with A's 5 ps of hold uncertainty, the counts
+are none, 9, 5,598, 16,741 and 5,362. B's own hold figures at its 10 ps
+are those of the sign-off command below.
+
 Revision A
 ==========
 
