@@ -101,7 +101,7 @@ $(eval $(call stage,detail,$(BUILD)/resize.odb,flow/timing.tcl $(FUNC_SDC)))
 # ----------------------------------------------------------------------------
 
 $(eval $(call stage,cts,$(BUILD)/detail.odb,flow/timing.tcl $(FUNC_SDC)))
-$(eval $(call stage,postcts,$(BUILD)/cts.odb,flow/timing.tcl $(FUNC_SDC)))
+$(eval $(call stage,postcts,$(BUILD)/cts.odb,flow/timing.tcl flow/mirror.tcl $(FUNC_SDC)))
 $(eval $(call stage,grt,$(BUILD)/postcts.odb,flow/timing.tcl $(FUNC_SDC)))
 $(eval $(call stage,route,$(BUILD)/grt.odb,flow/timing.tcl $(FUNC_SDC),$(DRT_LOCK)))
 $(eval $(call stage,eco,$(BUILD)/route.odb,flow/timing.tcl flow/spef.tcl $(FUNC_SDC),$(DRT_LOCK)))
@@ -141,20 +141,25 @@ four-state:
 
 # Everything from a clean checkout to GDS, then the sign-off command, which
 # writes its row of runs/signoff.csv, and the project's own checks. Revision
-# B's ECO, views and sign-off run beside them, logged to signoff_b.log,
-# since they need only A's final database. Every check runs, and the target
-# fails if any did.
+# B's ECO, views, sign-off and own checks run beside them, logged to
+# signoff_b.log, since they need only A's final database. Every check runs,
+# and the target fails if any did.
 .PHONY: signoff
 signoff: gds views
 	@failed=""; \
-	{ $(MAKE) --no-print-directory views-b && signoff run signoff/mju_b.toml --record; } \
-	  > $(BUILD)/signoff_b.log 2>&1 & revision_b=$$!; \
+	{ failed_b=""; \
+	  $(MAKE) --no-print-directory views-b || { echo "revision B: failed: views-b"; exit 1; }; \
+	  signoff run signoff/mju_b.toml --record || failed_b="$$failed_b signoff-b"; \
+	  $(MAKE) --no-print-directory targets-b    || failed_b="$$failed_b targets-b"; \
+	  $(MAKE) --no-print-directory scan-shift-b || failed_b="$$failed_b scan-shift-b"; \
+	  if [ -n "$$failed_b" ]; then echo "revision B: failed:$$failed_b"; exit 1; fi; \
+	  echo "revision B: every check passed"; } > $(BUILD)/signoff_b.log 2>&1 & revision_b=$$!; \
 	signoff run signoff/mju.toml --record || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory targets    || failed="$$failed targets"; \
 	$(MAKE) --no-print-directory scan-shift || failed="$$failed scan-shift"; \
 	$(MAKE) --no-print-directory four-state || failed="$$failed four-state"; \
 	wait $$revision_b || failed="$$failed revision-b"; \
-	tail -n 40 $(BUILD)/signoff_b.log; \
+	tail -n 60 $(BUILD)/signoff_b.log; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every check passed"
 

@@ -23,7 +23,7 @@ foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
     return $found
   }]
 }
-read_sdc $root/constraints/mju_$mode.sdc
+read_sdc $root/constraints/${config}_$mode.sdc
 foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
   rename $command {}
   rename unchecked_$command $command

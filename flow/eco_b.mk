@@ -73,11 +73,24 @@ $(VIEWS_B)/mju.spef: $(BUILD_B)/spef.stamp
 # Constraints
 # ----------------------------------------------------------------------------
 
-# B's SDC sources A's beside it, so the hand-off copy carries A's text in
-# place of that line.
-$(VIEWS_B)/mju_b_%.sdc: constraints/mju_b_%.sdc constraints/mju_%.sdc
+# The timing model reads B's SDC with A's text in place of its source line,
+# so that it can drop the driving cells.
+$(BUILD_B)/mju_b_func_model.sdc: constraints/mju_b_func.sdc constraints/mju_func.sdc
 	@mkdir -p $(dir $@)
-	sed -e '/^source .*mju_$*\.sdc/{r constraints/mju_$*.sdc' -e 'd}' $< > $@
+	sed -e '/^source .*mju_func\.sdc/{r constraints/mju_func.sdc' -e 'd}' $< > $@
+
+# Hand-off SDC by mode, written from B's timed final database
+$(BUILD_B)/handoff_sdc_func.stamp $(BUILD_B)/handoff_sdc_shift.stamp: $(BUILD_B)/handoff_sdc_%.stamp: $(FINAL_B) $(VIEWS_B)/mju.spef FORCE
+	$(call stamp,$(FINAL_B) $(VIEWS_B)/mju.spef constraints/mju_b_$*.sdc constraints/mju_$*.sdc flow/handoff_sdc.tcl $(COMMON) /opt/signoff/sdc.tcl,)
+
+$(VIEWS_B)/mju_b_func.sdc $(VIEWS_B)/mju_b_shift.sdc: $(VIEWS_B)/mju_b_%.sdc: $(BUILD_B)/handoff_sdc_%.stamp
+	$(call step_b,handoff_sdc_$*,CONFIG=mju_b MODE=$* DATABASE=$(abspath $(FINAL_B)) SPEF=$(abspath $(VIEWS_B)/mju.spef) \
+	  OUTPUT=$(abspath $@) $(OPENROAD_B) flow/handoff_sdc.tcl)
+
+.PHONY: sdc-check-b
+sdc-check-b: $(VIEWS_B)/mju_b_func.sdc $(VIEWS_B)/mju_b_shift.sdc $(VIEWS_B)/mju.v $(VIEWS_B)/mju.spef
+	$(call handoff_check,$(VIEWS_B),$(VIEWS_B)/mju_b_func.sdc,$(BUILD_B)/sdc_check_func.log)
+	$(call handoff_check,$(VIEWS_B),$(VIEWS_B)/mju_b_shift.sdc,$(BUILD_B)/sdc_check_shift.log)
 
 # ----------------------------------------------------------------------------
 # Timing models, one session a corner
@@ -86,8 +99,8 @@ $(VIEWS_B)/mju_b_%.sdc: constraints/mju_b_%.sdc constraints/mju_%.sdc
 MODELS_B := $(VIEWS_B)/mju_ss.lib $(VIEWS_B)/mju_tt.lib $(VIEWS_B)/mju_ff.lib
 
 $(BUILD_B)/timing_model_ss.stamp $(BUILD_B)/timing_model_tt.stamp $(BUILD_B)/timing_model_ff.stamp: \
-  $(BUILD_B)/timing_model_%.stamp: $(FINAL_B) $(VIEWS_B)/mju.spef $(VIEWS_B)/mju_b_func.sdc FORCE
-	$(call stamp,$(FINAL_B) $(VIEWS_B)/mju.spef $(VIEWS_B)/mju_b_func.sdc flow/eco_b_model.tcl,)
+  $(BUILD_B)/timing_model_%.stamp: $(FINAL_B) $(VIEWS_B)/mju.spef $(BUILD_B)/mju_b_func_model.sdc FORCE
+	$(call stamp,$(FINAL_B) $(VIEWS_B)/mju.spef $(BUILD_B)/mju_b_func_model.sdc flow/eco_b_model.tcl,)
 
 $(MODELS_B): $(VIEWS_B)/mju_%.lib: $(BUILD_B)/timing_model_%.stamp
 	$(call step_b,timing_model_$*,CORNER=$* $(OPENROAD_B) flow/eco_b_model.tcl)
@@ -98,4 +111,20 @@ $(MODELS_B): $(VIEWS_B)/mju_%.lib: $(BUILD_B)/timing_model_%.stamp
 
 .PHONY: views-b
 views-b: $(BUILD_B)/final/6_final.gds $(VIEWS_B)/mju.v $(VIEWS_B)/mju_pg.v $(VIEWS_B)/mju.lef \
-  $(VIEWS_B)/mju.spef $(MODELS_B) $(VIEWS_B)/mju_b_func.sdc $(VIEWS_B)/mju_b_shift.sdc
+  $(VIEWS_B)/mju.spef $(MODELS_B) $(VIEWS_B)/mju_b_func.sdc $(VIEWS_B)/mju_b_shift.sdc sdc-check-b
+
+# ----------------------------------------------------------------------------
+# Own checks of revision B
+# ----------------------------------------------------------------------------
+
+# The target script with B's constraints and 90 ps transition limit, on A's
+# floorplan, which B keeps
+.PHONY: targets-b
+targets-b: $(FINAL_B) $(VIEWS_B)/mju.spef $(BUILD)/floorplan.odb
+	CONFIG=mju_b SLEW_LIMIT=90 DATABASE=$(FINAL_B) FLOORPLAN=$(BUILD)/floorplan.odb SPEF=$(VIEWS_B)/mju.spef \
+	  $(OPENROAD_B) scripts/targets.tcl 2>&1 | tee $(BUILD_B)/targets.log
+
+# The ECO adds cells on scan paths, so B's chains are shifted again
+.PHONY: scan-shift-b
+scan-shift-b: $(FINAL_B)
+	scripts/scan_shift.sh $(BUILD_B)/final/6_final.v $(abspath $(BUILD_B))/scan_shift 2>&1 | tee $(BUILD_B)/scan_shift.log

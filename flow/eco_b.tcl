@@ -63,8 +63,10 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFHQN*}
 set_dont_use $dont_use
 
 # Working limit below the specification's 90 ps. Swaps and resizes keep
-# their nets and are judged on the extracted wires, so a small margin serves.
-set slew_target 87
+# their nets and are judged on the extracted wires, so a small margin
+# serves, but two clean builds on different machines put A's worst net
+# 5.8 ps apart (100.6 and 106.4 ps), so the margin is 6 ps.
+set slew_target 84
 set_max_transition -data_path $slew_target [all_clocks]
 
 set hold_margin  2

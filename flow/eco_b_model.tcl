@@ -36,10 +36,10 @@ read_db $build/final/6_final.odb
 read_spef $build/views/mju.spef
 set ::clock_tree_built 1
 
-# The hand-off SDC of the functional mode, less set_driving_cell: the model
+# B's functional SDC with A's text inlined, less set_driving_cell: the model
 # would otherwise count each input's driver, and the clock port's in every
 # arc, where the integrator's own drivers count again.
-set source [open $build/views/mju_b_func.sdc]
+set source [open $build/mju_b_func_model.sdc]
 regsub -all -line {^\s*set_driving_cell\s.*$} [read $source] {} constraints
 close $source
 

@@ -139,8 +139,9 @@ puts "eco_b_setup: $swapped Vt swaps for setup"
 # out longer than their global route, read up to 127 ps at SS in run r15
 # (123 pins over 90 ps). Their drivers take the next faster flavor, which
 # keeps every wire. A swap that takes the driver's hold slack below 3 ps is
-# taken back. Two rounds allow RVT to go through LVT to SLVT.
-set slew_target 87.0
+# taken back. Two rounds allow RVT to go through LVT to SLVT. The target
+# keeps the 6 ps of the ECO stage, for the spread between machines.
+set slew_target 84.0
 proc slow_drivers {limit} {
   set report $::build/eco_b_setup_slew.rpt
   set_max_transition $limit [current_design]
@@ -206,16 +207,18 @@ report_slacks "transition"
 # Hold on the routed wires
 # ----------------------------------------------------------------------------
 
-# The reroute moves hold by a few ps, and sign-off read 0.7 ps less than this
-# stage in run r15 (-0.4 ps at FF on one endpoint). Endpoints below 3 ps at
-# TT or FF get the cells of their path, launching register included, one
-# flavor slower where setup at SS keeps 30 ps and the cell's own net stays
-# under the transition target.
+# The reroute moves hold by a few ps, and sign-off read 2.1 ps less than
+# this stage in run r24 (+1.5 ps at FF). Clean builds on two machines also
+# differed by up to 2 ps in clock skew. Endpoints below 6 ps at TT or FF
+# get the cells of their path, launching register included, one flavor
+# slower where setup at SS keeps 30 ps and the cell's own net stays under
+# the transition target.
+set hold_floor 6.0
 set slower {SL L L R}
 set hold_swaps 0
 set hold_paths {}
-foreach path [find_timing_paths -path_delay min -sort_by_slack -group_path_count 200 \
-    -endpoint_path_count 1 -slack_max 3.0 -scenes {fast typical}] {
+foreach path [find_timing_paths -path_delay min -sort_by_slack -group_path_count 400 \
+    -endpoint_path_count 1 -slack_max $hold_floor -scenes {fast typical}] {
   set cells {}
   foreach point [get_property $path points] {
     set pin [get_property $point pin]
@@ -236,7 +239,7 @@ proc endpoint_hold {name} {
 
 foreach {endpoint cells} $hold_paths {
   foreach name $cells {
-    if {[endpoint_hold $endpoint] >= 3.0} {
+    if {[endpoint_hold $endpoint] >= $hold_floor} {
       break
     }
     set inst [$block findInst $name]

@@ -26,15 +26,18 @@ repair_timing -hold -hold_margin 5 -max_buffer_percent 30
 set_dont_use $delay_cells
 
 detailed_placement
-optimize_mirroring
 check_placement -verbose
-estimate_parasitics -placement
-
-report_worst_slack -max -digits 1
-report_tns -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -min -digits 1
-report_design_area
-
 global_connect
-write_db $build/postcts.odb
+write_db $build/postcts_repaired.odb
+
+# ----------------------------------------------------------------------------
+# Mirroring in a fresh session
+# ----------------------------------------------------------------------------
+
+# optimize_mirroring visits cells in an order that follows where the nets
+# lie in memory. After the repairs above that order changes from run to run
+# (28,485 or 28,486 cells mirrored from one database, run r25). Read afresh
+# from the written database it repeats, so the mirroring runs in a session
+# of its own.
+exec env INPUT=$build/postcts_repaired.odb OUTPUT=$build/postcts.odb \
+  openroad -exit -no_init -threads 8 $flow_dir/mirror.tcl >@ stdout 2>@ stderr

@@ -8,6 +8,10 @@ set build    [file normalize $::env(BUILD_DIR)]
 set platform $::env(FLOW_HOME)/platforms/asap7
 set views    $platform/lib/NLDM
 
+# Configuration whose constraints the stages read: mju (revision A), mju_b
+# or mju_fast
+set config [expr {[info exists ::env(CONFIG)] ? $::env(CONFIG) : "mju"}]
+
 # Eight threads at most, and always eight, so that runs repeat exactly
 set_thread_count 8
 

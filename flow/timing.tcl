@@ -2,7 +2,7 @@
 # timing.tcl : constraints, wire models and repair cells for a stage
 # ============================================================================
 
-read_sdc $root/constraints/mju_func.sdc
+read_sdc $root/constraints/${config}_func.sdc
 
 # The flow leaves scan enable and test mode free, so that the enable net is
 # buffered and the shift paths are repaired. Sign-off holds them per mode.

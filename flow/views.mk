@@ -76,9 +76,31 @@ $(MODELS): $(VIEWS)/mju_%.lib: $(BUILD)/timing_model_%.stamp
 # Constraints
 # ----------------------------------------------------------------------------
 
-$(VIEWS)/mju_func.sdc $(VIEWS)/mju_shift.sdc: $(VIEWS)/%.sdc: constraints/%.sdc
-	@mkdir -p $(dir $@)
-	cp $< $@
+# The hand-off SDC of each mode is written from the timed final database,
+# with the port budgets' reference pins resolved, so that it reads without
+# the sign-off command's helper.
+$(BUILD)/handoff_sdc_func.stamp $(BUILD)/handoff_sdc_shift.stamp: $(BUILD)/handoff_sdc_%.stamp: $(FINAL_DB) $(VIEWS)/mju.spef FORCE
+	$(call stamp,$(FINAL_DB) $(VIEWS)/mju.spef constraints/mju_$*.sdc flow/handoff_sdc.tcl $(COMMON) /opt/signoff/sdc.tcl,)
+
+$(VIEWS)/mju_func.sdc $(VIEWS)/mju_shift.sdc: $(VIEWS)/mju_%.sdc: $(BUILD)/handoff_sdc_%.stamp
+	$(call step,handoff_sdc_$*,CONFIG=mju MODE=$* DATABASE=$(abspath $(FINAL_DB)) SPEF=$(abspath $(VIEWS)/mju.spef) \
+	  OUTPUT=$(abspath $@) $(OPENROAD) flow/handoff_sdc.tcl)
+
+# handoff_check VIEWS, SDC, LOG: the SDC read in a fresh session that has
+# only the views and the kit's Liberty at SS. A warning or an error from
+# the SDC fails.
+define handoff_check
+	@VIEWS=$(abspath $(1)) SDC=$(abspath $(2)) CORNER=ss sta -no_init -no_splash -exit -threads $(NUM_CORES) \
+	  scripts/handoff_sdc_check.tcl > $(3) 2>&1 || { tail -n 5 $(3); echo "sdc-check: $(2) failed"; exit 1; }
+	@if sed -n '/^handoff_sdc_check: reading/,$$$$p' $(3) | grep -E '^(\[(WARNING|ERROR)|Warning|Error)'; then \
+	  echo "sdc-check: $(2) read with warnings, see $(3)"; exit 1; fi
+	@grep '^handoff_sdc_check: .* worst setup' $(3) || { echo "sdc-check: $(2) gave no slack"; exit 1; }
+endef
+
+.PHONY: sdc-check
+sdc-check: $(VIEWS)/mju_func.sdc $(VIEWS)/mju_shift.sdc $(VIEWS)/mju.v $(VIEWS)/mju.spef
+	$(call handoff_check,$(VIEWS),$(VIEWS)/mju_func.sdc,$(BUILD)/sdc_check_func.log)
+	$(call handoff_check,$(VIEWS),$(VIEWS)/mju_shift.sdc,$(BUILD)/sdc_check_shift.log)
 
 # ----------------------------------------------------------------------------
 # Targets
@@ -91,4 +113,4 @@ abstract: $(VIEWS)/mju.lef
 spef:     $(VIEWS)/mju.spef
 liberty:  $(MODELS)
 sdc:      $(VIEWS)/mju_func.sdc $(VIEWS)/mju_shift.sdc
-views:    netlist abstract spef liberty sdc
+views:    netlist abstract spef liberty sdc sdc-check

@@ -13,7 +13,7 @@ set hold_area_limit    10.0
 set slvt_limit         25.0
 set plan_utilization   54.0
 set utilization_band   1.0
-set slew_limit         120.0
+set slew_limit         [expr {[info exists ::env(SLEW_LIMIT)] ? $::env(SLEW_LIMIT) : 120.0}]
 set slew_limit_b       90.0
 
 # ----------------------------------------------------------------------------
@@ -212,36 +212,47 @@ if {!$has_tree(clk)} {
 # Macro clock lead
 # ----------------------------------------------------------------------------
 
-# Each macro is clocked ahead of the earliest register behind its inputs
-# (through at most two buffers or inverters). The lead is printed for each
-# macro and corner, for information.
+# Each macro is clocked ahead of the earliest register behind its inputs,
+# found by a walk back through the logic at any depth. The lead is printed
+# for each macro and corner, for information. A macro with no register
+# behind any input cannot be judged and fails.
 proc input_registers {inst} {
-  set pins {}
+  set pins    {}
+  set seen    {}
+  set pending {}
   foreach iterm [$inst getITerms] {
-    if {![$iterm isInputSignal] || [string match -nocase *clk [[$iterm getMTerm] getName]]} {
+    if {[$iterm isInputSignal] && ![string match -nocase *clk [[$iterm getMTerm] getName]]} {
+      lappend pending [$iterm getNet]
+    }
+  }
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
       continue
     }
-    set net [$iterm getNet]
-    for {set step 0} {$step < 3 && $net ne "NULL"} {incr step} {
-      set driver [$net getFirstOutput]
-      if {$driver eq "NULL"} {
-        break
+    dict set seen [$net getName] 1
+    foreach driver [$net getITerms] {
+      if {![$driver isOutputSignal]} {
+        continue
       }
       set source [$driver getInst]
-      if {[[$source getMaster] isSequential] && [$source findITerm CLK] ne "NULL"} {
+      set clock  [$source findITerm CLK]
+      if {[[$source getMaster] isSequential] && $clock ne "NULL"} {
         lappend pins [get_pins [$source getName]/CLK]
-        break
+        continue
       }
-      set input [$source findITerm A]
-      if {$input eq "NULL"} {
-        break
+      foreach input [$source getITerms] {
+        if {[$input isInputSignal]} {
+          lappend pending [$input getNet]
+        }
       }
-      set net [$input getNet]
     }
   }
   return [lsort -unique $pins]
 }
 
+set unjudged {}
 if {$has_tree(clk) && $measured} {
   foreach inst [[ord::get_db_block] getInsts] {
     if {![[$inst getMaster] isBlock]} {
@@ -252,16 +263,33 @@ if {$has_tree(clk) && $measured} {
     set registers  [input_registers $inst]
     set line [format "  macro lead %-40s" [$inst getName]]
     if {![llength $registers]} {
-      puts "$line  no input register within two cells"
+      puts "$line  no input register found"
+      lappend unjudged [$inst getName]
       continue
     }
-    set latencies  [sink_latencies clk [concat [list $clock_pin] $registers]]
+    set latencies [sink_latencies clk [concat [list $clock_pin] $registers]]
+    set judged 1
     foreach corner {slow fast} {
+      set clocked [lmap pin $registers {expr {[dict exists $latencies $corner $pin] ? $pin : [continue]}}]
+      if {![dict exists $latencies $corner $clock_pin] || ![llength $clocked]} {
+        set judged 0
+        continue
+      }
       set macro_latency [dict get $latencies $corner $clock_pin]
-      set earliest [tcl::mathfunc::min {*}[lmap pin $registers {dict get $latencies $corner $pin}]]
+      set earliest [tcl::mathfunc::min {*}[lmap pin $clocked {dict get $latencies $corner $pin}]]
       append line [format "  %s %5.1f ps" $corner [expr {$earliest - $macro_latency}]]
     }
+    if {!$judged} {
+      puts "$line  no clk arrival at the macro or its input registers"
+      lappend unjudged [$inst getName]
+      continue
+    }
     puts "$line  ([llength $registers] input registers)"
+  }
+  if {[llength $unjudged]} {
+    verdict macro_lead "not measured" "every macro judged" 0 "no input register found for [join $unjudged {, }]"
+  } else {
+    puts "macro_lead       every macro judged at slow and fast"
   }
 }
 

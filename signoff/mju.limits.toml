@@ -5,8 +5,9 @@
 kind  = "block"
 kit   = "asap7"
 
-# Planned size is about 50,000 cells. This is a ceiling at twice that,
-# because synthesis settings alone move the count by half.
+# Planned size, set at twice the first estimate of about 50,000 cells,
+# because synthesis settings alone move the count by half. The trial
+# synthesis at three lanes gave about 72,500 cells.
 cells = 100000
 
 [limits]
