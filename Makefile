@@ -6,9 +6,17 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 
-BUILD     := build/mju
+# Configuration: mju (revision A, and B on its database) or mju_fast (the
+# 1 GHz grade), each in a build folder of its own
+CONFIG    ?= mju
+BUILD     := build/$(CONFIG)
 NUM_CORES := 8
 
+ifeq ($(filter $(CONFIG),mju mju_fast),)
+$(error CONFIG is $(CONFIG), not mju or mju_fast)
+endif
+
+export CONFIG
 export FLOW_HOME ?= /opt/orfs/flow
 export BUILD_DIR := $(abspath $(BUILD))
 
@@ -16,9 +24,15 @@ OPENROAD := openroad -exit -no_init -threads $(NUM_CORES)
 PYTHON   := python3
 
 RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-FUNC_SDC  := constraints/mju_func.sdc
-SHIFT_SDC := constraints/mju_shift.sdc
+FUNC_SDC  := constraints/$(CONFIG)_func.sdc
+SHIFT_SDC := constraints/$(CONFIG)_shift.sdc
 COMMON    := flow/setup.tcl
+
+# The grade's SDC sources revision B's, which sources A's
+ifeq ($(CONFIG),mju_fast)
+FUNC_SDC  += constraints/mju_b_func.sdc constraints/mju_func.sdc
+SHIFT_SDC += constraints/mju_b_shift.sdc constraints/mju_shift.sdc
+endif
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -53,6 +67,7 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   REPORTS_DIR=$(SYNTH_DIR)/reports \
   OBJECTS_DIR=$(SYNTH_DIR)/objects \
   NUM_CORES=$(NUM_CORES) \
+  CONFIG=$(CONFIG) \
   $(if $(LANES),LANES=$(LANES)) \
   DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*'
 
@@ -126,9 +141,13 @@ include flow/eco_b.mk
 # ----------------------------------------------------------------------------
 
 # The specification's targets that the sign-off command does not measure
+# The grade keeps revision B's 90 ps transition limit and revision A's die
+SLEW_LIMIT := $(if $(filter mju_fast,$(CONFIG)),90,120)
+SLOT       := $(if $(filter mju_fast,$(CONFIG)),--slot 201.42 155.52)
+
 .PHONY: targets
 targets: $(FINAL) $(VIEWS)/mju.spef $(BUILD)/floorplan.odb
-	DATABASE=$(FINAL) FLOORPLAN=$(BUILD)/floorplan.odb SPEF=$(VIEWS)/mju.spef \
+	SLEW_LIMIT=$(SLEW_LIMIT) DATABASE=$(FINAL) FLOORPLAN=$(BUILD)/floorplan.odb SPEF=$(VIEWS)/mju.spef \
 	  $(OPENROAD) scripts/targets.tcl 2>&1 | tee $(BUILD)/targets.log
 
 .PHONY: scan-shift
@@ -164,6 +183,32 @@ signoff: gds views
 	echo "make signoff: every check passed"
 
 # ----------------------------------------------------------------------------
+# 1 GHz grade
+# ----------------------------------------------------------------------------
+
+# The grade builds in build/mju_fast with CONFIG=mju_fast. Its sign-off
+# target runs the sign-off command and the project's own checks on it.
+ifeq ($(CONFIG),mju_fast)
+.PHONY: signoff-fast
+signoff-fast: gds views
+	@failed=""; \
+	signoff run signoff/mju_fast.toml --record || failed="$$failed signoff"; \
+	$(MAKE) --no-print-directory targets    || failed="$$failed targets"; \
+	$(MAKE) --no-print-directory scan-shift || failed="$$failed scan-shift"; \
+	$(MAKE) --no-print-directory four-state || failed="$$failed four-state"; \
+	if [ -n "$$failed" ]; then echo "make signoff-fast: failed:$$failed"; exit 1; fi; \
+	echo "make signoff-fast: every check passed"
+else
+.PHONY: fast fast-views signoff-fast
+fast:
+	$(MAKE) --no-print-directory CONFIG=mju_fast final
+fast-views:
+	$(MAKE) --no-print-directory CONFIG=mju_fast gds views
+signoff-fast:
+	$(MAKE) --no-print-directory CONFIG=mju_fast signoff-fast
+endif
+
+# ----------------------------------------------------------------------------
 # Reports and checks
 # ----------------------------------------------------------------------------
 
@@ -189,11 +234,11 @@ check: $(BUILD)/detail.odb
 
 .PHONY: check-floorplan
 check-floorplan: $(BUILD)/floorplan.odb $(BUILD)/detail.odb
-	$(OPENROAD) -python scripts/check_floorplan.py $(BUILD)/floorplan.odb $(BUILD)/detail.odb
+	$(OPENROAD) -python scripts/check_floorplan.py $(BUILD)/floorplan.odb $(BUILD)/detail.odb $(SLOT)
 
 .PHONY: early
 early: $(BUILD)/detail.odb
-	signoff run signoff/mju.toml --early $(BUILD)/detail.odb --out $(BUILD)/early
+	signoff run signoff/$(CONFIG).toml --early $(BUILD)/detail.odb --out $(BUILD)/early
 
 # ----------------------------------------------------------------------------
 # Landing checks
@@ -213,11 +258,12 @@ ci-function:
 .PHONY: ci-flow
 ci-flow: $(BUILD)/place.odb
 	$(call check_design,place)
-	$(OPENROAD) -python scripts/check_floorplan.py $(BUILD)/floorplan.odb $(BUILD)/place.odb
-	signoff run signoff/mju.toml --early $(BUILD)/place.odb --out $(BUILD)/early
+	$(OPENROAD) -python scripts/check_floorplan.py $(BUILD)/floorplan.odb $(BUILD)/place.odb $(SLOT)
+	signoff run signoff/$(CONFIG).toml --early $(BUILD)/place.odb --out $(BUILD)/early
 
 .PHONY: ci
 ci: ci-function ci-flow
+	$(MAKE) --no-print-directory CONFIG=mju_fast ci-flow
 
 .PHONY: clean
 clean:

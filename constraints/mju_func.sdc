@@ -6,7 +6,11 @@
 # Clocks
 # ----------------------------------------------------------------------------
 
-create_clock -name clk      -period 1176  [get_ports clk]
+# 850 MHz; the 1 GHz grade's SDC sets core_period before it sources this file
+if {![info exists core_period]} {
+  set core_period 1176
+}
+create_clock -name clk      -period $core_period [get_ports clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 
 set_clock_uncertainty -setup 35 [all_clocks]
@@ -103,12 +107,12 @@ set_false_path -to   [get_ports {scan_out[*]}]
 
 # The two clocks are asynchronous. Every crossing passes a synchronizer or is
 # qualified by one, so it is bounded to one core period and has no hold check.
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk]      -to [get_clocks ring_clk]
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk]      -to [get_clocks ring_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk]      -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 
 # The resets are asserted asynchronously and enter their own synchronizers,
 # so they are bounded like a crossing.
-set_max_delay 1176 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]

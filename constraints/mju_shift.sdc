@@ -6,6 +6,11 @@
 # Clocks
 # ----------------------------------------------------------------------------
 
+# Crossings keep the functional core period as their bound
+if {![info exists core_period]} {
+  set core_period 1176
+}
+
 create_clock -name clk      -period 10000 [get_ports clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 
@@ -93,12 +98,12 @@ set_output_delay {*}$ring_clock -min 0    $ring_outputs
 
 # The two clocks are asynchronous. No chain crosses between them, and the
 # functional crossings keep the bound of the functional mode.
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk]      -to [get_clocks ring_clk]
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk]      -to [get_clocks ring_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk]      -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 
 # The resets are asserted asynchronously and enter their own synchronizers,
 # so they are bounded like a crossing.
-set_max_delay 1176 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]

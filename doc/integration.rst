@@ -31,7 +31,8 @@ Netlists      ``views/mju.v``, ``views/mju_pg.v``        ``make netlist``   fina
 SPEF          ``views/mju.spef``                         ``make spef``      final database
 Liberty       ``views/mju_ss.lib``, ``mju_tt.lib``,        ``make liberty``   final database and its SPEF
               ``mju_ff.lib``
-SDC           ``views/mju_func.sdc``, ``mju_shift.sdc``  ``make sdc``       constraints by mode
+SDC           ``views/mju_func.sdc``, ``mju_shift.sdc``  ``make sdc``       final database, its SPEF and the
+                                                                            constraints by mode
 ============= ========================================== ================== =====================================
 
 The GDS is streamed by KLayout and checked against the DEF for its
@@ -47,13 +48,24 @@ session that reads the cell libraries of its own corner alone. With the SS
 libraries beside another corner, the model takes SS clock-to-output delays,
 which would hide hold misses at the top. The functional SDC is read less
 ``set_driving_cell``, to avoid counting the block's assumed drivers in arcs
-where the accelerator's own drivers count again. Revision B's
-``mju_b_func.sdc`` and ``mju_b_shift.sdc`` hold A's text followed by B's
-limits. Every SDC sources the sign-off command's clock
-arrival helper, which places the port budgets at the mean register arrival
-(section 4), so a session without it cannot read the SDC as it stands. The
-cell is ``mju`` in both revisions and each library is named by its corner
-alone (``mju_ss``), so only one revision can be loaded at a time.
+where the accelerator's own drivers count again. The cell is ``mju`` in
+both revisions and each library is named by its corner alone (``mju_ss``),
+so only one revision can be loaded at a time.
+
+The project's constraints place each port budget at the mean register
+arrival (section 4) through a helper of the sign-off command, which chip
+integration does not have. The hand-off SDC of each mode is therefore
+written by ``flow/handoff_sdc.tcl`` from the final database, timed with its
+extracted parasitics at SS, TT and FF, with each budget resolved to a
+``-reference_pin`` on the register clock pin nearest the mean arrival at
+every corner. It is plain SDC in ps and fF, with a banner that names the
+script. ``make views`` then reads each hand-off SDC in a fresh session of
+OpenROAD's timer (``sta``) that holds only the hand-off netlist, the SPEF
+and the kit's Liberty at SS, and fails on any warning or error from the
+SDC (``make sdc-check``, ``make sdc-check-b`` for B). Revision B's
+hand-off SDC, ``mju_b_func.sdc`` and ``mju_b_shift.sdc``, is written the
+same way from B's final database, with B's 10 ps of hold uncertainty and
+90 ps transition limit.
 
 ===================
 3 Ports and budgets

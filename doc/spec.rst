@@ -1113,6 +1113,12 @@ The ECO works in the following order:
 #. Resizing in place where the row has room.
 #. Buffers in the whitespace, with the unchanged cells locked.
 
+The ECO's working limits lie 6 ps inside the specification's: 84 ps of
+transition for its swaps and buffers, and 6 ps of hold at TT and FF for
+its last swaps on the routed wires. Two clean builds on different machines
+put A's worst transition 5.8 ps apart and moved hold and clock skew by up
+to 2 ps (run r25), and B works on whichever of them it is given.
+
 The ECO is a scripted stage on A's routed database, and ``make`` rebuilds A
 first. B's sign-off configuration includes A's locked limits, a ``[frozen]``
 table on A's routed database, and its own targets. Any RTL or test change
@@ -1299,3 +1305,54 @@ pass on the frozen RTL. From the freeze on, an RTL change needs a reason
 from a report, a review or a failing test, and the change and its reason
 are recorded in the run records. At RTL freeze the outline joins the
 locked limits.
+
+==================
+19 The 1 GHz grade
+==================
+
+The accelerator's faster part runs every unit at 1 GHz at the same SS
+corner (0.63 V, 100 C). The grade, configuration ``mju_fast``, is built
+from the same RTL into ``build/mju_fast`` with ``make CONFIG=mju_fast``. It
+keeps revision A's die of 201.42 by 155.52 um, its macro rows and pins, the
+ports, the modes and the port budgets in picoseconds, and it takes revision
+B's reliability limits, because it ships after B: 10 ps of hold
+uncertainty and a 90 ps transition limit. Its functional SDC sets a
+1,000 ps core period, to which every crossing is also bounded, and sources
+B's. Hold buffers stay under 10% of cell area and SLVT cells under 25% of
+cells.
+
+The budgets at SS for 1,000 ps are derived as in section 14 and given in
+the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 40 26
+
+   * - Path
+     - Arithmetic
+     - Budget
+   * - Register to register
+     - (1,000 - 35) / 1.05 = 919, less about 30 of setup
+     - about 890 ps, clock to output included
+   * - Cursor loop, head registers back to head registers
+     - as register to register, at zero skew
+     - about 890 ps
+   * - Row inputs to first register
+     - (1,000 - 530 - 35) / 1.05 = 414
+     - about 410 ps
+   * - Register to ``left_tready``, ``right_tready``
+     - (1,000 - 530 - 35) / 1.05 = 414
+     - about 410 ps
+   * - Last register to ``pair_*`` outputs
+     - (1,000 - 590 - 35) / 1.05 = 357
+     - about 355 ps
+   * - ``pair_tready`` to first register
+     - (1,000 - 590 - 35) / 1.05 = 357
+     - about 355 ps
+   * - Macro clock to read data register
+     - 1,000 - 35 - 240 (218 ps with 10% derate) = 725
+     - about 725 ps for wire and setup (estimate)
+
+Every budget is 168 ps shorter than at 850 MHz. The external delays of
+the ports stay in picoseconds, so a port path loses 29% of its time (582 to
+414 ps) and the pair paths 32%, against 15% for a register path.

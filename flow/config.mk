@@ -16,7 +16,9 @@ DESIGN_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(o
 
 export VERILOG_FILES      = $(addprefix $(PROJECT_ROOT)/,$(DESIGN_FILES))
 export SYNTH_HDL_FRONTEND = slang
-export SDC_FILE           = $(PROJECT_ROOT)/constraints/mju_func.sdc
+# mju (revision A) or mju_fast (the 1 GHz grade)
+CONFIG ?= mju
+export SDC_FILE           = $(PROJECT_ROOT)/constraints/$(CONFIG)_func.sdc
 
 LANES ?= 3
 export VERILOG_TOP_PARAMS = LANES $(LANES)
@@ -40,7 +42,7 @@ export GDS_ALLOW_EMPTY  = fake.*
 # left to timing repair, which keeps it under the 25% cap.
 export CORNER                 = WC
 export ASAP7_USE_VT           = LVT RVT
-export ABC_CLOCK_PERIOD_IN_PS = 1176
+export ABC_CLOCK_PERIOD_IN_PS = $(if $(filter mju_fast,$(CONFIG)),1000,1176)
 
 # The stock adder map (FAx1, HAxp5) and ABC inside synth give slow carry
 # chains at this clock.

@@ -40,6 +40,65 @@ foreach inst [$block getInsts] {
 puts "cts: [llength $macro_clocks] macro clock pins taken off the tree"
 
 # ----------------------------------------------------------------------------
+# Cursor branch (1 GHz grade)
+# ----------------------------------------------------------------------------
+
+# The cursor loop closes at zero skew. Revision A's tree spreads the
+# cursor's and the tie resolver's registers over both copies of the
+# register root, and the launch of its worst path came 43 ps after the
+# capture (run r26). In the grade every one of those registers hangs on one
+# buffer, whose net the builder gives a tree of its own. The buffer is then
+# tapped like a clock gate, and no later step moves a leaf into or out of
+# its tree.
+set cursor_branch [expr {$config eq "mju_fast"}]
+set cursor_root   clkbuf_cursor
+if {$cursor_branch} {
+  set clock_net [$block findNet clk]
+  set cursor_pins {}
+  foreach iterm [$clock_net getITerms] {
+    set name [[$iterm getInst] getName]
+    if {[$iterm isInputSignal] && [$iterm isClocked]
+        && ([string match u_cursor.* $name] || [string match u_tie_resolver.* $name])} {
+      lappend cursor_pins $iterm
+    }
+  }
+  if {![llength $cursor_pins]} {
+    error "cts: no cursor or tie resolver register on clk"
+  }
+  set xs [lmap iterm $cursor_pins {lindex [[$iterm getInst] getLocation] 0}]
+  set ys [lmap iterm $cursor_pins {lindex [[$iterm getInst] getLocation] 1}]
+  set cursor_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx24_ASAP7_75t_L] $cursor_root]
+  set cursor_net [odb::dbNet_create $block clk_cursor]
+  $cursor_net setSigType CLOCK
+  [$cursor_buffer findITerm A] connect $clock_net
+  [$cursor_buffer findITerm Y] connect $cursor_net
+  foreach iterm $cursor_pins {
+    $iterm disconnect
+    $iterm connect $cursor_net
+  }
+  $cursor_buffer setLocation [expr {round([tcl::mathop::+ {*}$xs] / [llength $xs])}] \
+    [expr {round([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+  $cursor_buffer setPlacementStatus PLACED
+  puts "cts: [llength $cursor_pins] cursor and tie resolver registers on $cursor_root"
+}
+
+# Nets of the cursor's own tree, which no tap or leaf move may touch
+proc cursor_nets {} {
+  if {!$::cursor_branch} {
+    return {}
+  }
+  set inst [[ord::get_db_block] findInst $::cursor_root]
+  if {$inst eq "NULL"} {
+    error "cts: $::cursor_root is gone after the tree"
+  }
+  set names {}
+  foreach entry [tree_nets [[[$inst findITerm Y] getNet] getName]] {
+    dict set names [[lindex $entry 0] getName] 1
+  }
+  return $names
+}
+
+# ----------------------------------------------------------------------------
 # Trees
 # ----------------------------------------------------------------------------
 
@@ -88,6 +147,25 @@ foreach inst [$block getInsts] {
   }
 }
 puts "cts: $bypassed root and delay buffers bypassed"
+
+# The cursor's own buffer served only to give the builder a net of its
+# own, and its stage made the branch 25 ps deeper, so the root of the
+# branch's tree takes its place.
+if {$cursor_branch} {
+  set cursor_buffer [$block findInst $cursor_root]
+  set branch_root ""
+  foreach iterm [[[$cursor_buffer findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend branch_root [[$iterm getInst] getName]
+    }
+  }
+  if {[llength $branch_root] != 1} {
+    error "cts: $cursor_root drives [llength $branch_root] loads, not the root of one tree"
+  }
+  bypass_buffer $cursor_buffer
+  set cursor_root [lindex $branch_root 0]
+  puts "cts: cursor branch rooted at $cursor_root"
+}
 
 # ----------------------------------------------------------------------------
 # Trunk
@@ -247,17 +325,22 @@ proc tap_clock_gates {} {
 
   set wire_delay 0.15
   set wire_load  0.2
+  set branch_nets [cursor_nets]
   foreach gate [$block getInsts] {
-    if {![string match ICG* [[$gate getMaster] getName]]} {
+    if {[string match ICG* [[$gate getMaster] getName]]} {
+      lassign {CLK GCLK} input output
+    } elseif {$::cursor_branch && [$gate getName] eq $::cursor_root} {
+      lassign {A Y} input output
+    } else {
       continue
     }
-    set clock_pin [$gate findITerm CLK]
-    if {[[$clock_pin getNet] getName] ni $tree_names} {
+    set clock_pin [$gate findITerm $input]
+    if {[[$clock_pin getNet] getName] ni $tree_names || [dict exists $branch_nets [[$clock_pin getNet] getName]]} {
       continue
     }
     set name [$gate getName]
-    set gate_arrival [get_property [get_pins $name/CLK] arrival_max_rise]
-    set sinks [clocked_sinks [[$gate findITerm GCLK] getNet]]
+    set gate_arrival [get_property [get_pins $name/$input] arrival_max_rise]
+    set sinks [clocked_sinks [[$gate findITerm $output] getNet]]
     set depth [expr {[mean_arrival $sinks] - $gate_arrival}]
     set target [expr {$free_mean - $depth}]
 
@@ -268,7 +351,8 @@ proc tap_clock_gates {} {
     set best ""
     foreach candidate $clock_tree {
       lassign $candidate net arrival x y
-      if {[$net getName] eq "clknet_trunk" || [string match clknet_0_*_regs* [$net getName]]} {
+      if {[$net getName] eq "clknet_trunk" || [string match clknet_0_*_regs* [$net getName]]
+          || [dict exists $branch_nets [$net getName]]} {
         continue
       }
       set distance [expr {(abs($x - $gate_x) + abs($y - $gate_y)) / 1000.0}]
@@ -355,8 +439,12 @@ proc retap_leaves {trunk_name} {
   set block [ord::get_db_block]
   set leaves {}
   set branches [dict create]
+  set branch_nets [cursor_nets]
   foreach entry [tree_nets $trunk_name arrival_max_rise] {
     lassign $entry net arrival x y
+    if {[dict exists $branch_nets [$net getName]]} {
+      continue
+    }
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
@@ -499,6 +587,7 @@ foreach entry $macro_clocks {
 }
 
 set macro_buffer [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+set branch_nets [cursor_nets]
 set nets_of [dict create]
 set count 0
 dict for {name entries} $macro_pins {
@@ -521,6 +610,9 @@ dict for {name entries} $macro_pins {
   set best ""
   foreach candidate [dict get $nets_of $root_net] {
     lassign $candidate net arrival x y
+    if {[dict exists $branch_nets [$net getName]]} {
+      continue
+    }
     set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / 1000.0}]
     set cost [expr {abs($arrival - $target) + $wire_cost * $distance}]
     if {$best eq "" || $cost < [lindex $best 1]} {
@@ -552,6 +644,13 @@ tap_clock_gates
 
 # The gates now hang on the gate root, which feeds them across the die
 split_roots clknet_trunk
+
+# The cursor branch's root drives 16 buffers over about 80 um, which read
+# 84 ps at SS on the estimate, so it gets a copy as the roots do. The two
+# share their input net, where the branch's common path ends.
+if {$cursor_branch} {
+  split_root [$block findInst $cursor_root]
+}
 
 # ----------------------------------------------------------------------------
 # Clock drivers sized for transition

@@ -47,6 +47,12 @@ set site_width  0.054
 set core_area   [expr {($cell_area + $macro_area) / $utilization}]
 set core_height [expr {round(sqrt($core_area / $aspect) / $height_step) * $height_step}]
 set core_width  [expr {round($core_area / $core_height / $site_width) * $site_width}]
+
+# The 1 GHz grade fills the slot of revision A, whatever its netlist's area
+if {$config eq "mju_fast"} {
+  set core_width  197.100
+  set core_height 151.200
+}
 set die_width   [expr {$core_width + 2 * $core_margin}]
 set die_height  [expr {$core_height + 2 * $core_margin}]
 

@@ -62,7 +62,13 @@ switch $parasitics {
 # write_timing_model adds each input's driving cell to that input's arcs, and
 # the clock port's to every arc, where the integrator's own drivers count
 # again. The model is written from the functional SDC less set_driving_cell.
-set source [open $root/constraints/mju_func.sdc]
+# The grade's SDC sources two others, so its hand-off copy is read.
+set config [expr {[info exists ::env(CONFIG)] ? $::env(CONFIG) : "mju"}]
+if {$config eq "mju"} {
+  set source [open $root/constraints/mju_func.sdc]
+} else {
+  set source [open $build/views/${config}_func.sdc]
+}
 regsub -all -line {^\s*set_driving_cell\s.*$} [read $source] {} constraints
 close $source
 

@@ -66,8 +66,10 @@ VIEW_PARASITICS ?= extracted
 MODEL_SPEF      := $(if $(filter extracted,$(VIEW_PARASITICS)),$(VIEWS)/mju.spef)
 MODELS          := $(VIEWS)/mju_ss.lib $(VIEWS)/mju_tt.lib $(VIEWS)/mju_ff.lib
 
-$(BUILD)/timing_model_ss.stamp $(BUILD)/timing_model_tt.stamp $(BUILD)/timing_model_ff.stamp: $(BUILD)/timing_model_%.stamp: $(FINAL_DB) $(MODEL_SPEF) FORCE
-	$(call stamp,$(FINAL_DB) $(MODEL_SPEF) flow/timing_model.tcl $(FUNC_SDC) /opt/signoff/sdc.tcl,$(VIEW_PARASITICS))
+MODEL_SDC := $(if $(filter mju,$(CONFIG)),,$(VIEWS)/$(CONFIG)_func.sdc)
+
+$(BUILD)/timing_model_ss.stamp $(BUILD)/timing_model_tt.stamp $(BUILD)/timing_model_ff.stamp: $(BUILD)/timing_model_%.stamp: $(FINAL_DB) $(MODEL_SPEF) $(MODEL_SDC) FORCE
+	$(call stamp,$(FINAL_DB) $(MODEL_SPEF) $(MODEL_SDC) flow/timing_model.tcl $(FUNC_SDC) /opt/signoff/sdc.tcl,$(VIEW_PARASITICS))
 
 $(MODELS): $(VIEWS)/mju_%.lib: $(BUILD)/timing_model_%.stamp
 	$(call step,timing_model_$*,CORNER=$* VIEW_PARASITICS=$(VIEW_PARASITICS) $(OPENROAD) flow/timing_model.tcl)
@@ -80,10 +82,10 @@ $(MODELS): $(VIEWS)/mju_%.lib: $(BUILD)/timing_model_%.stamp
 # with the port budgets' reference pins resolved, so that it reads without
 # the sign-off command's helper.
 $(BUILD)/handoff_sdc_func.stamp $(BUILD)/handoff_sdc_shift.stamp: $(BUILD)/handoff_sdc_%.stamp: $(FINAL_DB) $(VIEWS)/mju.spef FORCE
-	$(call stamp,$(FINAL_DB) $(VIEWS)/mju.spef constraints/mju_$*.sdc flow/handoff_sdc.tcl $(COMMON) /opt/signoff/sdc.tcl,)
+	$(call stamp,$(FINAL_DB) $(VIEWS)/mju.spef $(FUNC_SDC) $(SHIFT_SDC) flow/handoff_sdc.tcl $(COMMON) /opt/signoff/sdc.tcl,)
 
-$(VIEWS)/mju_func.sdc $(VIEWS)/mju_shift.sdc: $(VIEWS)/mju_%.sdc: $(BUILD)/handoff_sdc_%.stamp
-	$(call step,handoff_sdc_$*,CONFIG=mju MODE=$* DATABASE=$(abspath $(FINAL_DB)) SPEF=$(abspath $(VIEWS)/mju.spef) \
+$(VIEWS)/$(CONFIG)_func.sdc $(VIEWS)/$(CONFIG)_shift.sdc: $(VIEWS)/$(CONFIG)_%.sdc: $(BUILD)/handoff_sdc_%.stamp
+	$(call step,handoff_sdc_$*,MODE=$* DATABASE=$(abspath $(FINAL_DB)) SPEF=$(abspath $(VIEWS)/mju.spef) \
 	  OUTPUT=$(abspath $@) $(OPENROAD) flow/handoff_sdc.tcl)
 
 # handoff_check VIEWS, SDC, LOG: the SDC read in a fresh session that has
@@ -98,9 +100,9 @@ define handoff_check
 endef
 
 .PHONY: sdc-check
-sdc-check: $(VIEWS)/mju_func.sdc $(VIEWS)/mju_shift.sdc $(VIEWS)/mju.v $(VIEWS)/mju.spef
-	$(call handoff_check,$(VIEWS),$(VIEWS)/mju_func.sdc,$(BUILD)/sdc_check_func.log)
-	$(call handoff_check,$(VIEWS),$(VIEWS)/mju_shift.sdc,$(BUILD)/sdc_check_shift.log)
+sdc-check: $(VIEWS)/$(CONFIG)_func.sdc $(VIEWS)/$(CONFIG)_shift.sdc $(VIEWS)/mju.v $(VIEWS)/mju.spef
+	$(call handoff_check,$(VIEWS),$(VIEWS)/$(CONFIG)_func.sdc,$(BUILD)/sdc_check_func.log)
+	$(call handoff_check,$(VIEWS),$(VIEWS)/$(CONFIG)_shift.sdc,$(BUILD)/sdc_check_shift.log)
 
 # ----------------------------------------------------------------------------
 # Targets
@@ -112,5 +114,5 @@ netlist:  $(VIEWS)/mju.v $(VIEWS)/mju_pg.v
 abstract: $(VIEWS)/mju.lef
 spef:     $(VIEWS)/mju.spef
 liberty:  $(MODELS)
-sdc:      $(VIEWS)/mju_func.sdc $(VIEWS)/mju_shift.sdc
+sdc:      $(VIEWS)/$(CONFIG)_func.sdc $(VIEWS)/$(CONFIG)_shift.sdc
 views:    netlist abstract spef liberty sdc sdc-check

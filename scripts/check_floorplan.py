@@ -2,7 +2,10 @@
 # check_floorplan.py : floorplan, pin, macro and scan targets
 # ============================================================================
 
-# Usage: openroad -python scripts/check_floorplan.py FLOORPLAN.odb PLACED.odb
+# Usage: openroad -python scripts/check_floorplan.py FLOORPLAN.odb PLACED.odb [--slot WIDTH HEIGHT]
+#
+# With --slot the die must be that slot, as for the 1 GHz grade, and the
+# utilization at the floorplan is given for information.
 
 import re
 import sys
@@ -67,7 +70,7 @@ def near(a, b, tolerance=0.05):
 # Outline and utilization at the floorplan
 # ----------------------------------------------------------------------------
 
-def check_outline(block):
+def check_outline(block, slot=None):
     left, bottom, right, top = core_of(block)
     width, height = right - left, top - bottom
     used = 0.0
@@ -77,7 +80,12 @@ def check_outline(block):
             continue
         used += microns(block, master.getWidth()) * microns(block, master.getHeight())
     utilization = used / (width * height)
-    if abs(utilization - UTILIZATION) > UTILIZATION_TOLERANCE:
+    if slot is not None:
+        die = block.getDieArea()
+        die_width, die_height = microns(block, die.dx()), microns(block, die.dy())
+        if not (near(die_width, slot[0], 0.01) and near(die_height, slot[1], 0.01)):
+            fail(f"die is {die_width:.2f} x {die_height:.2f} um, not the slot of {slot[0]} x {slot[1]} um")
+    elif abs(utilization - UTILIZATION) > UTILIZATION_TOLERANCE:
         fail(f"utilization at the floorplan is {100 * utilization:.1f}%, not {100 * UTILIZATION:.0f}%")
     if abs(width / height - ASPECT) > ASPECT_TOLERANCE:
         fail(f"core is {width:.1f} x {height:.1f} um, aspect {width / height:.3f}, not {ASPECT}")
@@ -328,9 +336,12 @@ def check_scan(block):
 
 
 def main():
-    if len(sys.argv) != 3:
-        sys.exit("usage: openroad -python scripts/check_floorplan.py FLOORPLAN.odb PLACED.odb")
-    check_outline(load(sys.argv[1]))
+    slot = None
+    if len(sys.argv) == 6 and sys.argv[3] == "--slot":
+        slot = (float(sys.argv[4]), float(sys.argv[5]))
+    elif len(sys.argv) != 3:
+        sys.exit("usage: openroad -python scripts/check_floorplan.py FLOORPLAN.odb PLACED.odb [--slot WIDTH HEIGHT]")
+    check_outline(load(sys.argv[1]), slot)
     placed = load(sys.argv[2])
     check_macros(placed)
     check_pins(placed)

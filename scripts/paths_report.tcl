@@ -31,6 +31,7 @@ if {[info exists ::env(SPEF)]} {
 } else {
   source $platform/setRC.tcl
   set_routing_layers -signal M2-M7 -clock M6-M7
+  set_wire_rc -clock -layer M7
   if {[grt::have_routes]} {
     estimate_parasitics -global_routing
     puts "paths_report: parasitics estimated from global routing"
@@ -118,13 +119,14 @@ foreach pin [sta::all_registers -clock_pins -clock clk] {
   if {![string match u_cursor.* $name] && ![string match u_tie_resolver.* $name]} {
     continue
   }
-  set path [sta::vertex_worst_arrival_path [lindex [$pin vertices] 0] $side]
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise $side]
   if {$path eq "NULL"} {
     puts "paths_report: no clock arrival at $name"
     exit 1
   }
-  dict lappend arrivals [root_of $pin] [$path arrival]
-  dict lappend arrivals all [$path arrival]
+  set arrival [sta::time_sta_ui [$path arrival]]
+  dict lappend arrivals [root_of $pin] $arrival
+  dict lappend arrivals all $arrival
 }
 if {![dict exists $arrivals all]} {
   puts "paths_report: no cursor or tie resolver register found"

@@ -369,6 +369,10 @@ if {![file readable $floorplan] || [catch {odb::read_db $plan $floorplan}] || [$
   verdict utilization "not measured" $limit 0 "the floorplan database $floorplan cannot be read"
 } elseif {$final_utilization < 0.0} {
   verdict utilization "not measured" $limit 0 "the database has no core area"
+} elseif {$config eq "mju_fast"} {
+  # The grade fills revision A's die, so its utilization follows its netlist
+  set floorplan_utilization [core_utilization [[$plan getChip] getBlock]]
+  puts [format "utilization      %.2f%% at floorplan, in revision A's die, for information" $floorplan_utilization]
 } else {
   set floorplan_utilization [core_utilization [[$plan getChip] getBlock]]
   verdict utilization [format "%.2f%% at floorplan" $floorplan_utilization] $limit \
