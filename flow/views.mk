@@ -94,7 +94,9 @@ $(VIEWS)/$(CONFIG)_func.sdc $(VIEWS)/$(CONFIG)_shift.sdc: $(VIEWS)/$(CONFIG)_%.s
 define handoff_check
 	@VIEWS=$(abspath $(1)) SDC=$(abspath $(2)) CORNER=ss sta -no_init -no_splash -exit -threads $(NUM_CORES) \
 	  scripts/handoff_sdc_check.tcl > $(3) 2>&1 || { tail -n 5 $(3); echo "sdc-check: $(2) failed"; exit 1; }
-	@if sed -n '/^handoff_sdc_check: reading/,$$$$p' $(3) | grep -E '^(\[(WARNING|ERROR)|Warning|Error)'; then \
+	@sed -n '/^handoff_sdc_check: reading/,$$p' $(3) > $(3).sdc
+	@grep -q '^handoff_sdc_check: read$$' $(3).sdc || { echo "sdc-check: $(3) shows no read of $(2)"; exit 1; }
+	@if grep -E '^(\[(WARNING|ERROR)|Warning|Error)' $(3).sdc; then \
 	  echo "sdc-check: $(2) read with warnings, see $(3)"; exit 1; fi
 	@grep '^handoff_sdc_check: .* worst setup' $(3) || { echo "sdc-check: $(2) gave no slack"; exit 1; }
 endef
