@@ -53,7 +53,7 @@ both revisions and each library is named by its corner alone (``mju_ss``),
 so only one revision can be loaded at a time.
 
 The project's constraints place each port budget at the mean register
-arrival (section 4) through a helper of the sign-off command, which chip
+arrival (section 4) through a procedure of the sign-off command, which chip
 integration does not have. The hand-off SDC of each mode is therefore
 written by ``flow/handoff_sdc.tcl`` from the final database, timed with its
 extracted parasitics at SS, TT and FF, with each budget resolved to a
@@ -120,28 +120,28 @@ channel west of them. That buffer drives a trunk of three times the
 minimum width and twice the spacing on M6 and M7 to the roots of its tree
 near the centre of its sinks. The port's own wire and the buffer's input
 load the accelerator's clock driver with about 9.7 fF at ``clk`` and
-about 10.8 fF at ``ring_clk`` (SPEF of run r24). Every inner net of both
+about 10.8 fF at ``ring_clk`` (SPEF of run r26). Every inner net of both
 trees is routed on M6 and M7, and the port registers get no intentional
 skew.
 
 The ``clk`` and ``ring_clk`` figures of the tree are given in the following
 table, with the insertion delay defined as in Nueces-MJU specification,
 section 13. They come from the project's target script on the final
-database of run r24, with its extracted parasitics.
+database of run r26, with its extracted parasitics.
 
 ========================= ======== ======== ======
 Figure                    SS       FF       Limit
 ========================= ======== ======== ======
-``clk`` slowest sink      330.2 ps 212.1 ps 350 ps
-``clk`` mean arrival      280.5 ps 177.1 ps none
-``clk`` earliest sink     223.2 ps 143.1 ps none
-``ring_clk`` slowest sink 240.7 ps 138.8 ps none
-``ring_clk`` mean arrival 195.2 ps 117.3 ps none
+``clk`` slowest sink      329.8 ps 213.0 ps 350 ps
+``clk`` mean arrival      280.8 ps 177.9 ps none
+``clk`` earliest sink     224.8 ps 144.8 ps none
+``ring_clk`` slowest sink 243.2 ps 139.9 ps none
+``ring_clk`` mean arrival 197.6 ps 118.9 ps none
 ========================= ======== ======== ======
 
-The port registers of ``clk`` lie within 40.3 ps of the mean arrival at
-the worst corner (sign-off command, run r24). Revision B keeps the tree,
-and its slowest sink reads 332.5 ps at SS and 214.4 ps at FF, since the
+The port registers of ``clk`` lie within 40.1 ps of the mean arrival at
+the worst corner (sign-off command, run r26). Revision B keeps the tree,
+and its slowest sink reads 331.1 ps at SS and 213.5 ps at FF, since the
 ECO's new cells and wires change the parasitics around the tree.
 
 Because the budgets count from the mean arrival, the accelerator sees the
@@ -166,7 +166,7 @@ pair, at a pitch of 10.6 um. The 19 pairs, and thus 19 ``VDD`` and 19
 signals.
 
 At the workload the sign-off power check counts 96.5 mW, of which
-80.1 mW is in the macros (run r24). The block's own static drop, measured from its M9
+80.1 mW is in the macros (run r26). The block's own static drop, measured from its M9
 pins, is given in the following table. The drop of the accelerator's grid
 down to these pins adds to it, so the 2% is shared between the two levels,
 and the accelerator's grid may drop at most the difference.
@@ -174,8 +174,8 @@ and the accelerator's grid may drop at most the difference.
 ======== ============================== ==============
 Rail     Drop from the M9 pins at SS    Limit
 ======== ============================== ==============
-``VDD``  0.94%, 5.93 mV (run r24)       2% (12.6 mV)
-``VSS``  0.93%, 5.88 mV (run r24)       2% (12.6 mV)
+``VDD``  0.94%, 5.93 mV (run r26)       2% (12.6 mV)
+``VSS``  0.93%, 5.88 mV (run r26)       2% (12.6 mV)
 ======== ============================== ==============
 
 ====================
@@ -264,18 +264,18 @@ Sign-off name        ``mju``                            ``mju_b``
 
 Revision B must stay equivalent to the unchanged RTL and meet setup at SS.
 Sections 3, 4, 6 and 7 hold for both revisions, and B's views replace A's
-one for one. The sign-off figures of both revisions from run r24 are
+one for one. The sign-off figures of both revisions from run r26 are
 given in the following table, each judged at its own revision's limits.
 
 ========================== ================= ========== ====================
 Figure                     Limit             Revision A Revision B
 ========================== ================= ========== ====================
-Worst setup slack at SS    0 ps or more      +20.8 ps   +17.5 ps
-Worst hold slack at FF     0 ps or more      +5.8 ps    +1.5 ps
-Worst hold slack at TT     0 ps or more      +12.5 ps   +9.7 ps
-Worst hold slack at SS     0 ps or more      +25.1 ps   +23.1 ps
+Worst setup slack at SS    0 ps or more      +20.5 ps   +21.0 ps
+Worst hold slack at FF     0 ps or more      +5.8 ps    +1.4 ps
+Worst hold slack at TT     0 ps or more      +12.5 ps   +8.7 ps
+Worst hold slack at SS     0 ps or more      +26.0 ps   +22.3 ps
 Hold uncertainty                             5 ps       10 ps
-Worst transition           A 120 ps, B 90 ps 100.6 ps   88.4 ps
+Worst transition           A 120 ps, B 90 ps 106.4 ps   86.6 ps
 Static IR drop, worse rail 2%                0.94%      0.94%
-Instances moved by the ECO 3%                none       4 of 86,195 (0.005%)
+Instances moved by the ECO 3%                none       2 of 85,817 (0.002%)
 ========================== ================= ========== ====================

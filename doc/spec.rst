@@ -924,22 +924,60 @@ parts are given in the following table.
 
 The lead of each macro at SS and at FF (negative where the macro is
 clocked after its input registers) is measured on the routed database by
-the project's target script and given in the run records. The remaining
-hold is repaired with the kit's delay cells (HB1xp67 to HB4xp67), which the
-flow frees for hold repair alone, on extracted parasitics after the last
-change to the tree. The insertion delay of the routed tree is given in
-run r24.
+the project's target script, which traces each macro's inputs back to
+their registers at any depth, and is given in the run records. The tap
+above uses the registers within two cells, so through deeper logic a few
+left staging macros read up to 9 ps behind their earliest register at FF
+(run r26). The remaining hold is repaired with the kit's delay cells
+(HB1xp67 to HB4xp67), which the flow frees for hold repair alone, on
+extracted parasitics after the last change to the tree. The insertion
+delay of the routed tree is given in run r26.
 
 Intentional skew follows these rules:
 
 * It stays within the 350 ps insertion cap and is checked at SS and at FF.
 * The cursor loop is closed at zero skew. Around a loop the skews add up to
-  zero, and skew cannot shorten it.
+  zero, and skew cannot shorten it. Revision A's tree does not meet this
+  rule, and it stays as released in both revisions (see below).
 * Registers at ports get no intentional skew, because the port budgets
   assume the mean insertion delay.
 * Skew spent in revision A is hold margin that revision B no longer has. A
   path given skew in A must therefore meet hold with B's 10 ps uncertainty
   at FF.
+
+The cursor's and the tie resolver's 4,373 registers hang on the free
+register tree. When the tree stage copies the register root, each copy
+takes the level-3 buffers on one side of the median of their positions,
+with no regard to the units below them. The cursor spans about 90 um from
+west to east between the staging rows, so 3,083 of its registers came
+under the copy and 1,290 under the root. In revision A's final database
+(run r26) their clock arrivals are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Corner
+     - Earliest
+     - Latest
+     - Spread
+   * - SS, late with derate
+     - 247.9 ps
+     - 291.8 ps
+     - 43.9 ps
+   * - FF, early with derate
+     - 138.1 ps
+     - 171.2 ps
+     - 33.0 ps
+
+The worst path of revision A at SS is the cursor loop from
+``u_cursor.g_side[1].head[356]`` to ``u_cursor.right_head_tail[139]``,
+whose launch register sits under the copy and whose capture register
+arrives 43 ps earlier under the root. The cursor's paths therefore carry up
+to 44 ps of skew against them at SS and up to 33 ps at FF. Revision A
+meets setup with that skew (run r26), and the tree is kept so that
+revision B's frozen tree and both sign-offs stand. The 1 GHz grade gives
+the cursor a branch of its own (section 19).
 
 =================
 14 Timing budgets
@@ -1356,3 +1394,19 @@ the following table.
 Every budget is 168 ps shorter than at 850 MHz. The external delays of
 the ports stay in picoseconds, so a port path loses 29% of its time (582 to
 414 ps) and the pair paths 32%, against 15% for a register path.
+
+The grade's clock tree is revision A's (section 13) with one addition, the
+cursor branch. Before the tree is built, every register of the cursor and
+the tie resolver is moved onto one buffer's net, to which the builder gives
+a tree of its own. That buffer is then taken out, and the branch's root
+takes its place and is tapped like a clock gate, on the tree net whose
+arrival lies closest to the mean arrival of the free registers less the
+branch's depth. No later step moves a leaf into or out of the branch. The
+branch's root drives 16 buffers over about 80 um, so it gets a copy beside
+it, as the other roots do, and the two share the input net where the
+branch's common path ends. Run r27 gives the branch about 150 ps of
+depth, and its registers 53.6 ps apart at SS at global route, against
+77.1 ps on revision A's tree. The copy of the root takes part of that
+spread, and the pair FIFO's registers, which stay on the free tree, then
+arrive about 100 ps before the port budgets' reference register. Neither is
+settled yet.

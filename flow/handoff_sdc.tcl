@@ -2,7 +2,7 @@
 # handoff_sdc.tcl : plain SDC of one mode from the final database
 # ============================================================================
 
-# The project's SDC finds the port budgets' reference register by a helper
+# The project's SDC finds the port budgets' reference register by a procedure
 # of the sign-off command, which chip integration does not have. This
 # session times the final database with its extracted parasitics, applies
 # that SDC, and writes it back out with the reference pins resolved.
@@ -36,7 +36,7 @@ file delete $written
 
 # Every reference pin must be resolved to a register clock pin
 if {[regexp {at_mean_arrival|mean_clock_arrival|/opt/signoff} $body]} {
-  error "handoff_sdc: the written SDC still calls the clock arrival helper"
+  error "handoff_sdc: the written SDC still calls the clock arrival procedures"
 }
 if {![regexp -- {-reference_pin} $body]} {
   error "handoff_sdc: the written SDC has no port budget against a reference pin"

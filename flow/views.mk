@@ -80,7 +80,7 @@ $(MODELS): $(VIEWS)/mju_%.lib: $(BUILD)/timing_model_%.stamp
 
 # The hand-off SDC of each mode is written from the timed final database,
 # with the port budgets' reference pins resolved, so that it reads without
-# the sign-off command's helper.
+# the sign-off command's at_mean_arrival.
 $(BUILD)/handoff_sdc_func.stamp $(BUILD)/handoff_sdc_shift.stamp: $(BUILD)/handoff_sdc_%.stamp: $(FINAL_DB) $(VIEWS)/mju.spef FORCE
 	$(call stamp,$(FINAL_DB) $(VIEWS)/mju.spef $(FUNC_SDC) $(SHIFT_SDC) flow/handoff_sdc.tcl $(COMMON) /opt/signoff/sdc.tcl,)
 

@@ -36,6 +36,11 @@ r21   repair stage, sign-off    c751d21      +10.5  0     +6.6   0        0     
 r22   clean run and sign-off    7e34a26      +10.5  0     +6.6   0        0     18,570         r22_clean_signoff
 r23   clock tree, trials        9c3e881      +5.5   0     +5.1   0        --    --             r23_clock_copies
 r24   clean run, release        b3942c3      +20.8  0     +5.8   0        0     18,559         r24_release_signoff
+r25   two builds to global      e44724c,     +5.5   0     +5.1   0        --    --             r25_repeatability
+      route, repeatability      0e6ceeb
+r26   clean run, release 1.0.1  0e6ceeb      +20.5  0     +5.8   0        0     18,566         r26_release_signoff
+r27   1 GHz grade, G0 tree      0e6ceeb+     +5.7   0     +4.8   0        --    19,324 cells   r27_fast_first
+r27   1 GHz grade, G2 tree      cb6aff0      -40.5  -163  +4.3   0        --    19,282 cells   r27_fast_first
 ===== ========================= ============ ====== ===== ====== ======== ===== ============== =====================
 
 Areas of r01 include the 6,609 um2 of macros. The r03 rows ran on the
@@ -63,15 +68,22 @@ global route stage, and its DRC figure from the router. Run r18 reused
 r17's stages up to the post-tree repair, and its figures are the sign-off
 command's, read as for r15.
 
+The r25 figures come from the global route stage of both builds, which
+were equal. The r26 figures are the sign-off command's, read as for r15.
+The r27 rows come from the grade's global route stage on its own
+estimate, with the area as cells alone. The G0 row ran on commit 0e6ceeb
+with the grade's configuration added and revision A's tree, before commit
+cb6aff0 gave the grade its cursor branch.
+
 The picture ``layout_placed.png`` shows the repaired placement of r03 (cell
 and macro outlines only), and ``layout_routed.png`` the final database of
-r24 with its macros, clock wires and M8/M9 straps, both made by
+r26 with its macros, clock wires and M8/M9 straps, both made by
 ``scripts/layout_picture.py``. ``ir_vss.png`` is the VSS drop map of r15,
 made by ``scripts/ir_map.py``.
 
 ``signoff.csv`` holds the main figures of the full sign-off runs, as
 written by ``signoff run signoff/mju.toml --record`` (revision A) and
-``signoff run signoff/mju_b.toml --record`` (revision B), both from r24.
+``signoff run signoff/mju_b.toml --record`` (revision B), both from r26.
 
 Run r19 reused r18's stages up to detailed routing, and run r21 r19's,
 both by content. Run r22 built every stage from an empty build folder. The

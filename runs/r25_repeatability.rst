@@ -33,8 +33,8 @@ The two DEFs differ in one line, the orientation of one scan flop::
    u_cursor.g_side\[0\].landing\[303\]$_DFF_P_ ... ( 123552 4320 ) N ;
    u_cursor.g_side\[0\].landing\[303\]$_DFF_P_ ... ( 123552 4320 ) FN ;
 
-The global route, route and repair stages that follow then differ
-everywhere, as the figures of the rebuild on the other machine did.
+The stages that follow start from different databases, so every later
+figure may move, as r24's and the rebuild's did.
 
 To find the cause, the stage's repairs and legalization were run once more
 on twin 1's clock tree database and the database was written just before
@@ -63,33 +63,43 @@ stage from the floorplan to the post-tree repair. Their post-tree database
 also equals twin 1's before the fix, since a fresh session mirrors the
 same 28,485 cells that twin 1 did.
 
-Stages after global route were not compared on two builds in this run.
-The detailed route and the repair stage each hold the router lock for
-about an hour, and a second build would have held up the release run.
+Stages after global route were not compared by digest on two builds in
+this run. The detailed route and the repair stage each hold the router
+lock for about an hour, and a second build would have held up the release
+run. Their results are compared below by their figures only.
 
-Spread between machines
-=======================
+Spread between builds
+=====================
 
-The rebuild on the other machine is the only measure of the spread between
-machines. Its figures against r24's are given in the following table.
+Run r26, built on this machine at commit 0e6ceeb with the fix, gave every
+figure that the rebuild on the other machine reported for revision A,
+given in the following table beside r24's.
 
-===================================== ================== ==================
-Figure                                r24                Rebuild
-===================================== ================== ==================
-Setup at SS                           +20.8 ps           +20.5 ps
-Hold at FF, TT, SS                    +5.8, +12.5,       +5.8, +12.5,
-                                      +25.1 ps           +26.0 ps
-Insertion at SS, FF                   330.2, 212.1 ps    329.8, 213.0 ps
-Clock skew at SS                      107.0 ps           105.0 ps
-Worst signal transition               100.6 ps           106.4 ps
-===================================== ================== ==================
+===================================== ================== ================== ==================
+Figure                                r24                Rebuild            r26
+===================================== ================== ================== ==================
+Setup at SS                           +20.8 ps           +20.5 ps           +20.5 ps
+Hold at FF, TT, SS                    +5.8, +12.5,       +5.8, +12.5,       +5.8, +12.5,
+                                      +25.1 ps           +26.0 ps           +26.0 ps
+Insertion at SS, FF                   330.2, 212.1 ps    329.8, 213.0 ps    329.8, 213.0 ps
+Clock skew at SS                      107.0 ps           105.0 ps           105.0 ps
+Worst signal transition               100.6 ps           106.4 ps           106.4 ps
+Signal nets from 90 to 120 ps         882                905                905
+Repair stage swaps, faster and slower 62, 1              50, 0              50, 0
+Cell area                             11,817.9 um2       11,824.4 um2       11,824.4 um2
+Wire length                           604,657 um         607,133 um         607,133 um
+===================================== ================== ================== ==================
 
-Both builds started from the same synthesis, and the first stage to differ
-on the other machine was not found, since its databases were not kept.
-Whether the mirroring alone explains it is not known. Revision B's working
-limits now cover the spread: its ECO and its routed Vt swaps aim at 84 ps
-instead of 87 ps, 6 ps below the limit where the spread of the worst
-transition was 5.8 ps, and its routed hold step raises every endpoint below
-6 ps at TT or FF instead of 3 ps, where hold moved by at most 0.9 ps and
-clock skew by 2.0 ps between the builds. Run r26 gives B's figures with
-these limits.
+The two machines therefore built the same revision A, and r24 is the build
+that differs. Its post-tree stage mirrored in the session that had made
+the repairs, as the rebuild's did, and the figures agree with it having
+taken the other outcome of that step, as twin 2 did here. With the
+mirroring in a fresh session, the step gave the same 28,485 cells in every
+session tried, and the stages up to global route repeated exactly.
+
+Revision B's working limits now also cover the spread seen between r24 and
+the rebuild: its ECO and its routed Vt swaps aim at 84 ps instead of
+87 ps, 6 ps below the limit where the worst transition moved by 5.8 ps,
+and its routed hold step raises every endpoint below 6 ps at TT or FF
+instead of 3 ps, where hold moved by at most 0.9 ps and clock skew by
+2.0 ps. Run r26 gives B's figures with these limits.

@@ -3,8 +3,10 @@ Run r27: the 1 GHz grade to global route, first look
 ===================================================
 
 This run builds the 1 GHz grade (``make CONFIG=mju_fast``) from an empty
-build folder at commit cb6aff0 and its parent, to global route only, beside
-release run r26, on eight threads. It reads where the cycle goes at
+build folder, to global route only, beside release run r26, on eight
+threads. Trial G0 ran on commit 0e6ceeb with the grade's configuration of
+commit cb6aff0 added and revision A's clock tree, and trials G1 and G2 on
+cb6aff0's clock tree stage and a first form of it. It reads where the cycle goes at
 1,000 ps and tries one change to the clock tree. Nothing was routed.
 
 Synthesis and placement
@@ -92,10 +94,19 @@ not the cursor. The copy of the branch's root also widened the branch's
 spread from 27.7 to 41.1 ps, because the two copies take the halves of
 the branch on either side of the median.
 
+G2 was also taken through the global route stage. It ended at -40.5 ps
+setup and +4.3 ps hold with no overflow and 19,282 um2 of cells, against
++5.7 ps and +4.8 ps for G0. Of the worst 50 endpoints, 44 are the
+``pair_tready`` paths (worst -40.3 ps) and 6 are cursor to cursor paths
+(worst +5.3 ps). The cursor's registers read from 255.5 to 309.1 ps at
+SS, 53.6 ps apart, against 77.1 ps on G0's tree.
+
 What follows
 ============
 
-The G2 tree is the grade's tree stage at commit cb6aff0. The next runs of
+The G2 tree is the grade's tree stage at commit cb6aff0, although G0 ends
+better at global route, because the specification asks for the cursor at
+zero skew and G2 is the step towards it whose remaining fault is known. The next runs of
 the grade need the port registers at the mean arrival (the pair FIFO's and
 the row streams' registers, which the specification gives no intentional
 skew), a branch root that keeps one buffer or splits its loads without

@@ -2,33 +2,33 @@ name,figure,value
 mju,bench_pairs_per_cycle,1
 mju,bench_rows_per_cycle,1
 mju,bench_tie_cycles,3
-mju,cell_area_um2,11817.9
+mju,cell_area_um2,11824.4
 mju,core_area_um2,29801.5
 mju,die_area_um2,31324.8
 mju,excepted_endpoints,876
 mju,exceptions,18
-mju,hold_slack_ns,0.00584
+mju,hold_slack_ns,0.005797
 mju,max_delays_ns,1.176
 mju,period_ns,1.176
-mju,power_mw,96.5275
-mju,setup_slack_ns,0.020841
+mju,power_mw,96.5278
+mju,setup_slack_ns,0.020545
 mju,synth_cells,72535
 mju,timed_endpoints,55432
-mju,wire_length_um,604657
+mju,wire_length_um,607133
 mju_b,bench_pairs_per_cycle,1
 mju_b,bench_rows_per_cycle,1
 mju_b,bench_tie_cycles,3
-mju_b,cell_area_um2,11927.8
+mju_b,cell_area_um2,11904.7
 mju_b,core_area_um2,29801.5
 mju_b,die_area_um2,31324.8
 mju_b,excepted_endpoints,876
 mju_b,exceptions,18
-mju_b,hold_slack_ns,0.001477
+mju_b,hold_slack_ns,0.001397
 mju_b,max_delays_ns,1.176
-mju_b,moved_pct,0.00464064
+mju_b,moved_pct,0.00233054
 mju_b,period_ns,1.176
-mju_b,power_mw,96.6419
-mju_b,setup_slack_ns,0.017504
+mju_b,power_mw,96.6614
+mju_b,setup_slack_ns,0.020996
 mju_b,synth_cells,72535
 mju_b,timed_endpoints,55432
-mju_b,wire_length_um,606597
+mju_b,wire_length_um,609636

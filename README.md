@@ -10,94 +10,157 @@ accelerator's 16-bit register ring. The block is one flat ASAP7 design with
 
 ![Layout](runs/layout_routed.png)
 
-Final layout of revision A (run r24): the 20 SRAM macros along the south,
+Final layout of revision A (run r26): the 20 SRAM macros along the south,
 east and north edges, the clock wires from the south-west corner, and the
 M8/M9 power mesh.
 
-Both revisions are **signed off** by run r24, which built them with `make
-signoff` from an empty build folder at commit b3942c3: `SIGNOFF PASS mju`
+Both revisions are **signed off** by run r26, which built them with `make
+signoff` from an empty build folder at commit 0e6ceeb: `SIGNOFF PASS mju`
 for revision A and `SIGNOFF PASS mju_b` for revision B, the timing ECO on
-A's routed database, and the project's own checks passed. Release 1.0 is
-made from that run (see below).
+A's routed database, and the project's own checks passed for both. The
+kernel stopped B's first ECO for memory while another sign-off run was
+started beside it, so B was built by a second `make signoff` in the same
+build folder, which rebuilt nothing of A (run r26's record).
+Release 1.0.1 is made from that run (see below). The 1 GHz grade,
+`mju_fast`, is a third configuration in progress and is **not signed
+off**.
 
 ## Targets and results
 
 Revision B is the timing ECO on revision A's routed database, with 10 ps of
 hold uncertainty and a 90 ps transition limit. The targets and the
 measured results are given in the following table. Every figure comes
-from run r24 (`make signoff` from an empty build folder at commit
-b3942c3), as the sign-off command or the project's target script reports
+from run r26 (`make signoff` from an empty build folder at commit
+0e6ceeb), as the sign-off command or the project's target script reports
 it.
 
-| Target | Limit | Revision A (r24) | Revision B (r24) |
+| Target | Limit | Revision A (r26) | Revision B (r26) |
 |---|---|---|---|
-| Setup at SS, 850 MHz, 35 ps uncertainty | >= 0 | +20.8 ps | +17.5 ps |
-| Hold at FF, TT, SS (A 5 ps, B 10 ps uncertainty) | >= 0 | +5.8, +12.5, +25.1 ps | +1.5, +9.7, +23.1 ps |
-| Maximum transition | A 120 ps, B 90 ps | 100.6 ps, none over | 88.4 ps, none over |
-| Insertion delay from the clk pin | <= 350 ps | 330.2 ps SS, 212.1 ps FF | 332.5 ps SS, 214.4 ps FF (A's tree) |
-| Clock pin slew at TT | <= 60 ps | 42.2 ps | 44.0 ps |
-| Hold buffers | <= 10% of cell area | 2.36% | 2.89% |
-| SLVT share | <= 25% of cells | 1.31% | 1.82% |
+| Setup at SS, 850 MHz, 35 ps uncertainty | >= 0 | +20.5 ps | +21.0 ps |
+| Hold at FF, TT, SS (A 5 ps, B 10 ps uncertainty) | >= 0 | +5.8, +12.5, +26.0 ps | +1.4, +8.7, +22.3 ps |
+| Maximum transition | A 120 ps, B 90 ps | 106.4 ps, none over | 86.6 ps, none over |
+| Insertion delay from the clk pin | <= 350 ps | 329.8 ps SS, 213.0 ps FF | 331.1 ps SS, 213.5 ps FF (A's tree) |
+| Clock skew, spread of the clk sinks | none | 105.0 ps SS, 68.3 ps FF | 105.9 ps SS, 68.6 ps FF |
+| Port registers against the mean arrival | sign-off's clocks check | 40.1 ps | 39.8 ps |
+| Clock pin slew at TT | <= 60 ps | 43.0 ps | 42.2 ps |
+| Rows per cycle, distinct prefixes | >= 1.0 | 1.000 | 1.000 |
+| Pairs per cycle, cross product | >= 1.0 | 1.000 | 1.000 |
+| Cycles for one tie | <= 5 | 3 | 3 |
+| Hold buffers | <= 10% of cell area | 2.38% | 2.92% |
+| SLVT share | <= 25% of cells | 1.33% | 1.99% |
+| Power at SS, `func`, workload (estimate) | none | 96.5 mW | 96.7 mW |
 | Static IR drop per rail | <= 2% | 0.94% (5.93 mV) | 0.94% (5.93 mV) |
 | Die area | <= 31,330 um2 | 31,325 um2 (201.42 x 155.52 um) | same outline |
 | Starting utilization | 54% +/- 1 | 53.99% | same |
 | Router markers | 0 | 0 | 0 |
 | DRC | no class beyond a stock block's | no marker | no marker |
-| Instances moved by the ECO | <= 3% | n/a | 4 of 86,195 (0.005%); 1,187 added, 1,447 resized or swapped |
-| Cells | about 50,000 planned | 72,535 at synthesis, 85,008 placed | 86,195 placed |
+| Instances moved by the ECO | <= 3% | n/a | 2 of 85,817 (0.002%); 757 added, 2,117 resized or swapped |
+| Cells | about 50,000 planned | 72,535 at synthesis, 85,060 placed | 85,817 placed |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
 
 The first estimate of about 50,000 cells was corrected to the trial
 synthesis at LANES 3 (72,547 cells, run r01), because the cursor's head
-queues and the normalizer pipelines are larger than planned.
+queues and the normalizer pipelines are larger than planned. The
+throughput figures come from the testbench's workload run, which the
+sign-off command runs on the RTL for each revision. The clock skew is the
+spread of the latest arrivals at all `clk` sinks from the target script,
+and the port figure is the sign-off command's largest distance of a
+port register from the mean arrival, against which the port budgets
+count.
 
 Timing and power that involve the SRAM macros are estimates, since the
 macros' timing views are typical only and their power is the
 specification's full-load figure. The static IR drop rests on that power.
 
-## Release 1.0
+## Release 1.0.1
 
-Release 1.0 is made from commit b3942c3, which run r24 built and signed
-off. The commit that adds this section changes only documents, run records
-and the pending list.
-It contains revision A (`mju`) and revision B (`mju_b`), each with the
-views that `make views` and `make views-b` write: GDS, LEF abstract,
+Release 1.0.1 is made from commit 0e6ceeb, which run r26 built and signed
+off. It contains revision A (`mju`) and revision B (`mju_b`), each with
+the views that `make views` and `make views-b` write: GDS, LEF abstract,
 netlists with and without physical cells, SPEF, Liberty at SS, TT and FF,
 and SDC by mode, as Nueces-MJU integration notes, section 2, lists them.
+The release runs `signoff run signoff/mju.toml --release` and `signoff run
+signoff/mju_b.toml --release` on r26's build, with nothing on the pending
+list, ended with `SIGNOFF PASS mju: 28 passed` and `SIGNOFF PASS mju_b: 29 passed`.
 
-The release runs `signoff run signoff/mju.toml --release` and `signoff
-run signoff/mju_b.toml --release`, with nothing on the pending list, ended
-with `SIGNOFF PASS mju: 29 passed` and `SIGNOFF PASS mju_b: 30 passed`.
+Release 1.0 was made from commit b3942c3 by run r24. The RTL, the
+floorplan, the clock tree and the intent of each stage are those of
+release 1.0. The following changed:
+
+- The post-tree repair stage mirrors cells in a fresh session. Two clean
+  builds of one commit now give the same database at every stage up to
+  global route, and A's figures are those of a clean rebuild of release
+  1.0 on another machine (run r25).
+- The hand-off SDC of each mode and revision is written from the timed
+  final database as plain SDC, with the port budgets resolved, and is read
+  in a fresh session beside the views alone (integration notes, section 2).
+- `make signoff` runs revision B's own checks: the target script at B's
+  limits and the scan shift simulation on B's netlist.
+- The target script traces every macro's inputs to their registers at any
+  depth and fails a macro that it cannot judge.
+- Revision B's ECO keeps 6 ps of margin on transition (84 ps) and on hold
+  at TT and FF, to cover the spread between builds.
+- The specification states the clock skew of the cursor's paths, and run
+  r26's record gives the worst paths of both revisions.
+
+Commit 7220fb4, after the release, fixes the make rule that scans the
+hand-off SDC check for warnings, which did not run in r26 (its logs were
+read by hand and hold none).
 
 ## Revision B's ECO
 
-Revision B's ECO starts from revision A's final database of run r24. The
+Revision B's ECO starts from revision A's final database of run r26. The
 figures before it are A's sign-off figures with B's 10 ps of hold
 uncertainty, that is 5 ps less hold slack on every path, and the target
 script's count of nets above 90 ps. The figures after it are B's sign-off
-figures. Hold is the same in the `func` and `shift` modes at each corner,
-and no endpoint fails in either, so the total negative slack is 0 in
-every case. They are given in the following table.
+figures. They are given in the following table.
 
 | Figure | A at B's limits (before) | B (after) |
 |---|---|---|
-| Hold WNS at FF, both modes | +0.8 ps | +1.5 ps |
-| Hold WNS at TT, both modes | +7.5 ps | +9.7 ps |
-| Hold WNS at SS, both modes | +20.1 ps | +23.1 ps |
+| Hold WNS at FF, both modes | +0.8 ps | +1.4 ps |
+| Hold WNS at TT, both modes | +7.5 ps | +8.7 ps |
+| Hold WNS at SS, both modes | +21.0 ps | +22.3 ps |
 | Hold TNS and failing endpoints, every corner | 0 ps, none | 0 ps, none |
-| Nets above 90 ps | 882 signal nets, no clock net | none |
-| Worst transition | 100.6 ps at SS | 88.4 ps at SS |
-| Setup WNS at SS | +20.8 ps | +17.5 ps |
-| Cells added | | 1,187 |
-| Cells resized or swapped | | 1,447 (25 resized in place, the rest Vt swaps) |
-| Instances moved | | 4 of 86,195 (0.005%) |
-| Hold buffers | 2.36% of cell area | 2.89% |
-| SLVT | 1.31% of cells | 1.82% |
+| Nets above 90 ps | 905 signal nets, no clock net | none |
+| Worst transition | 106.4 ps at SS | 86.6 ps at SS |
+| Setup WNS at SS | +20.5 ps | +21.0 ps |
+| Cells added | | 757 |
+| Cells resized or swapped | | 2,117 (54 resized in place, the rest Vt swaps) |
+| Instances moved | | 2 of 85,817 (0.002%) |
+| Hold buffers | 2.38% of cell area | 2.92% |
+| SLVT | 1.33% of cells | 1.99% |
 
-The ECO swaps Vt on the slow nets first (1,348 swaps in its first step),
-resizes 25 drivers in place, and then adds buffers halfway on the nets
-still slow and hold buffers where the swaps cost hold. Its last step swaps
-85 more cells after the reroute. Run r24's record gives the steps.
+The ECO swaps Vt on the slow nets first (1,911 swaps in its first step),
+resizes 54 drivers in place, and then adds buffers halfway on the nets
+still slow and hold buffers where the swaps cost hold. Its last stage
+swaps 193 more cells after the reroute, 187 for transition and 6 for hold.
+That stage aims at 6 ps of hold at TT and FF but reads 3.3 ps at FF after
+its swaps, and the sign-off reads +1.4 ps on the emitter's job queue,
+whose registers are already of the slowest flavor that the stage swaps to.
+The stage adds no hold buffer on the routed wires, so that endpoint keeps
+its 1.4 ps. Run r26's record gives the steps.
+
+## Repeatability
+
+Two clean builds of one commit at eight threads give the same database at
+every stage from the floorplan to global route, compared by the DEF digest
+of `scripts/stage_digest.tcl` (run r25). The stages after global route were
+compared by their figures only: run r26 and a rebuild of release 1.0 on
+another machine of the same kind agree in every figure that both report.
+Runs at another thread count are not expected to repeat.
+
+## 1 GHz grade
+
+The grade (`make CONFIG=mju_fast`, build folder `build/mju_fast/`) runs
+the same RTL at 1 GHz at SS in revision A's die, with revision B's
+reliability limits and its own locked limits (`signoff/mju_fast.limits.toml`).
+It has been built to global route only (run r27) and is not signed off.
+With revision A's clock tree it ended at +5.7 ps setup on the global route
+estimate, with the cursor loop as its worst path. Its tree stage now gives
+the cursor a branch of its own, which brought the cursor's registers
+within 53.6 ps of each other but left the pair FIFO's port registers
+100 ps before the mean arrival, so the global route stage ends at -40.5 ps.
+`make signoff-fast` builds it and runs its sign-off and own checks.
 
 ## Repository
 
@@ -108,21 +171,21 @@ still slow and hold buffers where the swaps cost hold. Its last step swaps
 | `tb/` | self-checking top-level testbench |
 | `model/` | Python reference model of the normalizer and the join, with its tests |
 | `tests/` | four-state check bench; `tests/cases/` holds generated model cases and a bad copy of revision B's limits |
-| `constraints/` | SDC by mode (`func`, `shift`) for revision A, and revision B's on top of them |
+| `constraints/` | SDC by mode (`func`, `shift`) for revision A, and revision B's and the grade's on top of them |
 | `flow/` | synthesis settings, the Tcl stages from floorplan to the final database, revision B's ECO stage, GDS and hand-off views |
 | `scripts/` | the project's own checks and reports |
-| `signoff/` | sign-off configurations of both revisions, the locked limits, B's limits and the pending list |
+| `signoff/` | sign-off configurations of both revisions and the grade, the locked limits, B's limits and the pending list |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | table of runs, run records, pictures and report excerpts |
 
 ## Tools
 
-The flow needs OpenROAD, OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with
-`read_slang`, Verilator, Icarus Verilog, Python 3.11 and KLayout, and the
-sign-off command `signoff`, which is the project's sign-off and is not part
-of this repository. `.ci/run` installs Verilator, Icarus Verilog and the
-other package manager tools when they are missing, and stops, naming the
-tool, where it cannot.
+The flow needs OpenROAD (with its timer `sta`), OpenROAD-flow-scripts
+(`$FLOW_HOME`), Yosys with `read_slang`, Verilator, Icarus Verilog, Python
+3.11 and KLayout, and the sign-off command `signoff`, which is the
+project's sign-off and is not part of this repository. `.ci/run` installs
+Verilator, Icarus Verilog and the other package manager tools when they
+are missing, and stops, naming the tool, where it cannot.
 
 ## Use
 
@@ -133,24 +196,25 @@ The test command, which CI runs through `.ci/run`:
 It runs the sign-off command's lock, design, bench, coverage and mutant
 checks, the model's unit tests, the four-state check, the check that
 revision B's limits differ from A's only in the transition limit and the
-hold uncertainty, the flow through global placement with its own checks,
-`signoff run --early` on the placed database and the floorplan and scan
-check.
+hold uncertainty, and, for revision A and for the grade, the flow through
+global placement with its own checks, `signoff run --early` on the placed
+database and the floorplan and scan check.
 
 Flow targets, each saving its database in `build/mju/` and rerunning only
 when the content of its inputs changes: `make synth floorplan taps pdn scan
 place resize detail cts postcts grt route eco final`. Hand-off views:
 `make gds` (`build/mju/final/6_final.gds`) and `make views` (netlists, LEF
-abstract, SPEF, Liberty models at SS, TT and FF, SDC by mode, in
-`build/mju/views/`). Revision B: `make eco-b views-b` into `build/mju_b/`.
-`make signoff` builds revision A from a clean checkout and runs `signoff
-run signoff/mju.toml --record` and the project's own checks (`make targets
-scan-shift four-state`). Beside these it builds revision B (`make
-views-b`) and runs `signoff run signoff/mju_b.toml --record`, logged to
-`build/mju/signoff_b.log`. From an empty build folder it takes about
-3 h 14 min on eight threads through revision A's sign-off and 4 h 44 min
-with revision B's (run r24), most of it in the route and the two repair
-stages.
+abstract, SPEF, Liberty models at SS, TT and FF, SDC by mode and its check,
+in `build/mju/views/`). Revision B: `make eco-b views-b` into
+`build/mju_b/`. `make signoff` builds revision A from a clean checkout and
+runs `signoff run signoff/mju.toml --record` and the project's own checks
+(`make targets scan-shift four-state`). Beside these it builds revision B
+(`make views-b`) and runs `signoff run signoff/mju_b.toml --record` and
+B's own checks (`make targets-b scan-shift-b`), logged to
+`build/mju/signoff_b.log`. From an empty build folder A reached its
+sign-off verdict after about 2 h 14 min on eight threads in run r26, and
+B's part takes about 1 h 15 min more, most of it in the route and the two
+repair stages. The same targets with `CONFIG=mju_fast` build the grade.
 
 ## RTL freeze
 
@@ -160,8 +224,9 @@ reason are recorded in `runs/`. No RTL change has been made since.
 
 ## Open items
 
-No item is on the pending list. The following are known limits of the
-sign-off, as the sign-off command reports them:
+No item of revision A or B is on the pending list. The grade's misses are
+listed there as it is not yet built to sign-off. The following are known
+limits of the sign-off, as the sign-off command reports them:
 
 - The SRAM macros' timing views are typical only, so every path through a
   macro is an estimate.
@@ -172,6 +237,12 @@ sign-off, as the sign-off command reports them:
 - The DRC deck runs on 68 of the die's 336 windows in each run, and the
   markers in the 19 rules that stock blocks also break are not judged.
 - The macros are black boxes in DRC and LVS, taken as their LEF pins.
+- Revision B's hold at FF is +1.4 ps, on the emitter's job queue. Its
+  last stage aims at 6 ps but only swaps Vt on the routed wires, and the
+  registers of that path are already of the slowest flavor it uses.
+- In the shift mode a fresh OpenSTA session with the hand-off SDC leaves
+  the registers behind clock gates untimed, since their test enable is
+  held at 1, which the sign-off command times (run r26).
 
 The sign-off command is used as installed. No check of its own is
 replaced by a project script.
