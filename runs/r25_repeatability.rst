@@ -1,6 +1,6 @@
-=============================================
+==========================================
 Run r25: repeatability of two clean builds
-=============================================
+==========================================
 
 A clean rebuild of release 1.0 on another machine of the same kind, which
 ran about half as fast as run r24's, gave the same synthesis (72,535 cells)

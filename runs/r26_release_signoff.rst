@@ -1,6 +1,6 @@
-=================================================
+==================================================
 Run r26: release 1.0.1, sign-off of both revisions
-=================================================
+==================================================
 
 This run builds both revisions with ``make signoff`` from a fresh clone at
 commit 0e6ceeb, with ``build/`` linked to an empty folder, on eight
@@ -136,42 +136,42 @@ corner a session, in the functional mode. The five worst setup paths at
 SS are given in the following table, with the clock arrival at the launch
 and capture registers.
 
-======= =========================================== ================================ ============ ============
-Slack   Launch                                      Capture                          Launch clock Capture clock
-======= =========================================== ================================ ============ ============
-+20.5   ``u_cursor.g_side[1].head[356]``            ``u_cursor.right_head_tail[139]`` 261.2 ps     217.9 ps
-+21.2   ``u_cursor.g_side[1].head[356]``            ``u_cursor.right_head_tail[138]`` 261.2 ps     217.8 ps
-+22.9   ``u_cursor.g_side[1].head[356]``            ``u_cursor.right_head_tail[130]`` 261.2 ps     220.3 ps
-+22.9   ``u_cursor.g_side[1].head[356]``            ``u_cursor.right_head_tail[132]`` 261.2 ps     220.4 ps
-+24.6   ``u_cursor.g_side[1].head[356]``            ``u_cursor.right_head_tail[140]`` 261.2 ps     221.1 ps
-======= =========================================== ================================ ============ ============
+===== ================================ ================================= ============ =============
+Slack Launch                           Capture                           Launch clock Capture clock
+===== ================================ ================================= ============ =============
++20.5 ``u_cursor.g_side[1].head[356]`` ``u_cursor.right_head_tail[139]`` 261.2 ps     217.9 ps
++21.2 ``u_cursor.g_side[1].head[356]`` ``u_cursor.right_head_tail[138]`` 261.2 ps     217.8 ps
++22.9 ``u_cursor.g_side[1].head[356]`` ``u_cursor.right_head_tail[130]`` 261.2 ps     220.3 ps
++22.9 ``u_cursor.g_side[1].head[356]`` ``u_cursor.right_head_tail[132]`` 261.2 ps     220.4 ps
++24.6 ``u_cursor.g_side[1].head[356]`` ``u_cursor.right_head_tail[140]`` 261.2 ps     221.1 ps
+===== ================================ ================================= ============ =============
 
 The five worst hold paths at FF are given in the following table.
 
-======= =========================================== ================================ ============ ============
-Slack   Launch                                      Capture                          Launch clock Capture clock
-======= =========================================== ================================ ============ ============
-+5.8    ``u_emitter.track_left_id[0][8]``           ``u_emitter.track_left_id[0][7]`` 152.0 ps     185.6 ps
-+5.9    ``u_emitter.track_left_id[0][9]``           ``u_emitter.track_left_id[0][10]`` 152.1 ps    184.3 ps
-+6.8    ``u_emitter.job_queue[1][15]``              ``u_emitter.job_queue[1][16]``   152.7 ps     187.8 ps
-+6.9    ``u_cursor.right_head_tail[220]``           ``u_cursor.right_head_tail[191]`` 151.9 ps     185.1 ps
-+8.0    ``u_emitter.track_left_id[3][13]``          ``u_emitter.track_left_id[1][20]`` 154.3 ps    187.3 ps
-======= =========================================== ================================ ============ ============
+===== ================================== ================================== ============ =============
+Slack Launch                             Capture                            Launch clock Capture clock
+===== ================================== ================================== ============ =============
++5.8  ``u_emitter.track_left_id[0][8]``  ``u_emitter.track_left_id[0][7]``  152.0 ps     185.6 ps
++5.9  ``u_emitter.track_left_id[0][9]``  ``u_emitter.track_left_id[0][10]`` 152.1 ps     184.3 ps
++6.8  ``u_emitter.job_queue[1][15]``     ``u_emitter.job_queue[1][16]``     152.7 ps     187.8 ps
++6.9  ``u_cursor.right_head_tail[220]``  ``u_cursor.right_head_tail[191]``  151.9 ps     185.1 ps
++8.0  ``u_emitter.track_left_id[3][13]`` ``u_emitter.track_left_id[1][20]`` 154.3 ps     187.3 ps
+===== ================================== ================================== ============ =============
 
 Revision B's five worst setup paths at SS are the same cursor loop,
 from +21.0 ps, with the same clocks within 1 ps. Its five worst hold
 paths at FF, read with B's constraints (10 ps of hold uncertainty), are
 given in the following table.
 
-======= =========================================== ================================ ============ ============
-Slack   Launch                                      Capture                          Launch clock Capture clock
-======= =========================================== ================================ ============ ============
-+1.4    ``u_emitter.job_queue[1][15]``              ``u_emitter.job_queue[1][16]``   152.8 ps     188.0 ps
-+1.9    ``u_emitter.track_left_id[1][6]``           ``u_emitter.track_left_id[2][3]`` 152.0 ps    183.9 ps
-+2.0    ``left_tdata[108]``                         ``u_left_stream_in.skid_data[108]`` 140.2 ps   200.7 ps
-+2.5    ``left_tdata[135]``                         ``u_left_stream_in.skid_data[135]`` 140.2 ps   197.6 ps
-+2.6    ``left_tdata[35]``                          ``u_left_stream_in.skid_data[35]`` 140.2 ps    202.3 ps
-======= =========================================== ================================ ============ ============
+===== ================================= =================================== ============ =============
+Slack Launch                            Capture                             Launch clock Capture clock
+===== ================================= =================================== ============ =============
++1.4  ``u_emitter.job_queue[1][15]``    ``u_emitter.job_queue[1][16]``      152.8 ps     188.0 ps
++1.9  ``u_emitter.track_left_id[1][6]`` ``u_emitter.track_left_id[2][3]``   152.0 ps     183.9 ps
++2.0  ``left_tdata[108]``               ``u_left_stream_in.skid_data[108]`` 140.2 ps     200.7 ps
++2.5  ``left_tdata[135]``               ``u_left_stream_in.skid_data[135]`` 140.2 ps     197.6 ps
++2.6  ``left_tdata[35]``                ``u_left_stream_in.skid_data[35]``  140.2 ps     202.3 ps
+===== ================================= =================================== ============ =============
 
 For an input the launch clock is the port budget's reference register.
 

@@ -1,6 +1,6 @@
-===================================================
+====================================================
 Run r27: the 1 GHz grade to global route, first look
-===================================================
+====================================================
 
 This run builds the 1 GHz grade (``make CONFIG=mju_fast``) from an empty
 build folder, to global route only, beside release run r26, on eight
