@@ -101,12 +101,27 @@ setup and +4.3 ps hold with no overflow and 19,282 um2 of cells, against
 (worst +5.3 ps). The cursor's registers read from 255.5 to 309.1 ps at
 SS, 53.6 ps apart, against 77.1 ps on G0's tree.
 
+The cause lies in the taps. The tap step aims every clock gate, and now
+the branch, at the mean arrival of the registers reached through buffers
+alone from the trunk (297.7 ps in G2's first tap), and that walk passes
+through the branch's root, which is a buffer. The branch's 4,373
+registers are thus counted as free registers and make up most of the
+target, while the free tree that is left is shallower without them. At
+global route its 2,602 registers arrive at a mean of 239.9 ps (earliest
+194.3 ps), against 281.1 ps for the branch and 295.2 ps for the 5,851
+gated registers, and the pair FIFO's registers are among its earliest,
+at about 197 ps. The gates and the branch meet the target, and the free
+registers do not.
+
 What follows
 ============
 
 The G2 tree is the grade's tree stage at commit cb6aff0, although G0 ends
 better at global route, because the specification asks for the cursor at
-zero skew and G2 is the step towards it whose remaining fault is known. The next runs of
+zero skew and G2 is the step towards it whose remaining fault is known.
+The next trial takes the branch's registers out of the tap target and
+brings the free register tree and the branch to one arrival, by a later
+tap of the branch or a deeper free tree, within the 350 ps insertion cap. The next runs of
 the grade need the port registers at the mean arrival (the pair FIFO's and
 the row streams' registers, which the specification gives no intentional
 skew), a branch root that keeps one buffer or splits its loads without
