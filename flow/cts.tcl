@@ -286,6 +286,9 @@ proc tree_nets {root_net {arrival arrival_min_rise}} {
   return $nets
 }
 
+# The cursor branch is aimed at the free registers like a gate, so its
+# root is no way to them (run r27: counted as free, its 4,373 registers
+# left the free tree 41 ps early)
 proc clocked_sinks {net} {
   set sinks {}
   set pending [list $net]
@@ -297,6 +300,9 @@ proc clocked_sinks {net} {
         continue
       }
       set inst [$iterm getInst]
+      if {$::cursor_branch && [$inst getName] in [list $::cursor_root ${::cursor_root}_copy]} {
+        continue
+      }
       set output [$inst findITerm Y]
       if {[string match BUF* [[$inst getMaster] getName]] && [$output getNet] ne "NULL"} {
         lappend pending [$output getNet]

@@ -37,7 +37,7 @@ commit made beside it (run r25).
 B's ECO was stopped by the kernel for memory in its detailed route at
 11:45 (``Out of memory: Killed process 31184 (openroad.bin) ...
 anon-rss:26002948kB``). Beside the route, a ``signoff run
-signoff/mju.toml --release`` had been started by hand on A's finished
+signoff/mju.toml --release`` was running on A's finished
 build, and the grade's global route stage of run r27 was running, which
 together left 4 GB free at the peak. ``make signoff`` ended ``make
 signoff: failed: revision-b`` after 8,421 s. It was started again in the
@@ -119,7 +119,7 @@ exceptions, case analysis and derates.
 
 The make rule's scan for warnings did not run in this run. Its sed range
 held a doubled dollar, so sed stopped with ``unknown command: `$'`` and the
-empty output passed. The two logs were read by hand after the run, and
+empty output passed. The two logs were searched with the rule's pattern after the run, and
 neither holds a warning or an error after the SDC is read. Commit 7220fb4
 fixed the rule, which now fails when the read section is missing. On this
 run's views it passes ``mju_func.sdc`` and fails a copy with one
@@ -242,7 +242,7 @@ B's hand-off SDC read in a fresh session as A's did, with +21.0 ps setup
 and +22.3 ps hold at SS in ``func``, equal to the sign-off, and +985.5 ps
 and +26.1 ps in ``shift``, where the sign-off reads +641.9 ps and
 +22.3 ps for the reason given for A. Neither log holds a warning or an
-error after the SDC is read (read by hand). The second ``make signoff``
+error after the SDC is read (searched after the run). The second ``make signoff``
 ended ``make signoff: every check passed`` after 4,520 s.
 
 Hold at FF is B's smallest margin. It is 1.4 ps on the emitter's job

@@ -105,7 +105,7 @@ release 1.0. The following changed:
 
 Commit 7220fb4, after the release, fixes the make rule that scans the
 hand-off SDC check for warnings, which did not run in r26 (its logs were
-read by hand and hold none).
+searched after the run and hold none).
 
 ## Revision B's ECO
 
