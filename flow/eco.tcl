@@ -48,6 +48,13 @@ global_route -start_incremental
 # run r14), so hold is repaired to a 10 ps margin.
 repair_design -slew_margin 17 -cap_margin 10
 
+# The 1 GHz grade reaches this stage with setup nearer zero, and the router
+# moves it by tens of ps either way, so setup at SS is repaired on the
+# extracted wires first, to a 5 ps margin as in the global route stage.
+if {$config eq "mju_fast"} {
+  repair_timing -setup -setup_margin 5 -repair_tns 100
+}
+
 set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}]
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 10 -max_buffer_percent 10
@@ -434,7 +441,9 @@ check_antennas
 # A rerouted net can come out longer than its global route. Above 100 ps its
 # driver takes the next faster threshold flavor of the same cell, which keeps
 # the footprint and every wire, so nothing is routed again. Clock nets keep
-# the tree as built.
+# the tree as built. The 1 GHz grade keeps revision B's working limit of
+# 84 ps below its 90 ps limit.
+set swap_slew [expr {$config eq "mju_fast" ? 84 : 100}]
 write_db $build/eco_routed.odb
 exec env DATABASE=$build/eco_routed.odb SPEF=$build/eco_routed.spef \
   openroad -exit -no_init -threads 8 $flow_dir/spef.tcl > $build/eco_extract_routed.log 2>@1
@@ -445,14 +454,14 @@ read_spef $build/eco_routed.spef
 set faster {R L L SL}
 set swapped 0
 foreach round {1 2} {
-  set_max_transition 100 [current_design]
+  set_max_transition $swap_slew [current_design]
   report_check_types -max_slew -violators -digits 1 > $build/eco_slew_$round.rpt
   source $flow_dir/timing.tcl
 
   set report [open $build/eco_slew_$round.rpt]
   set drivers {}
   foreach line [split [read $report] "\n"] {
-    if {![regexp {^(\S+)\s+100\.0\s+[\d.]+\s+-} $line -> name]} {
+    if {![regexp "^(\\S+)\\s+$swap_slew\\.0\\s+\[\\d.\]+\\s+-" $line -> name]} {
       continue
     }
     set pin [get_pins -quiet $name]
@@ -497,11 +506,15 @@ puts "eco: $swapped drivers swapped to a faster flavor"
 # FF on one scan input after the 10 ps repair margin). Each endpoint below
 # 2 ps at TT or FF gets the cells of its path one flavor slower, launching
 # register included, where setup at SS keeps 30 ps and the cell's own net
-# stays under 100 ps. A swap keeps every wire.
+# stays under 100 ps (84 ps in the 1 GHz grade, which also raises every
+# endpoint below 6 ps, as revision B's routed hold step does, where hold
+# moved by up to 0.9 ps between two builds in run r25). A swap keeps every
+# wire.
+set hold_floor [expr {$config eq "mju_fast" ? 6.0 : 2.0}]
 set slower {SL L L R}
 set hold_paths {}
 foreach path [find_timing_paths -path_delay min -sort_by_slack -group_path_count 200 \
-    -endpoint_path_count 1 -slack_max 2.0 -scenes {fast typical}] {
+    -endpoint_path_count 1 -slack_max $hold_floor -scenes {fast typical}] {
   set cells {}
   foreach point [get_property $path points] {
     set iterm [sta::sta_to_db_pin [get_property $point pin]]
@@ -522,7 +535,7 @@ proc endpoint_hold {name} {
 set hold_swaps 0
 foreach {endpoint cells} $hold_paths {
   foreach name $cells {
-    if {[endpoint_hold $endpoint] >= 2.0} {
+    if {[endpoint_hold $endpoint] >= $hold_floor} {
       break
     }
     set inst [$block findInst $name]
@@ -558,7 +571,7 @@ foreach {endpoint cells} $hold_paths {
         set input_setup [expr {min($input_setup, [get_property $pin slack_max])}]
       }
     }
-    if {$setup < 30.0 || $input_setup < 5.0 || $slew > 100.0 || [endpoint_hold $endpoint] <= $before_hold} {
+    if {$setup < 30.0 || $input_setup < 5.0 || $slew > $swap_slew || [endpoint_hold $endpoint] <= $before_hold} {
       $inst swapMaster $master
       continue
     }

@@ -30,7 +30,8 @@ set block [ord::get_db_block]
 # Branches
 # ----------------------------------------------------------------------------
 
-# A sink belongs to the first clock gate above it, or to the free tree.
+# A sink belongs to the first clock gate above it, to the grade's cursor
+# branch, or to the free tree.
 # Macro clock pins form a branch of their own.
 proc branch_of {iterm} {
   set net [$iterm getNet]
@@ -42,6 +43,10 @@ proc branch_of {iterm} {
     set inst [$driver getInst]
     if {[string match ICG* [[$inst getMaster] getName]]} {
       return [$inst getName]
+    }
+    # The 1 GHz grade's cursor branch, below its root or the root's copy
+    if {[string match clkbuf_0_clk_cursor* [$inst getName]]} {
+      return "cursor branch"
     }
     set input [$inst findITerm A]
     if {$input eq "NULL"} {
