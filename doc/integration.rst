@@ -279,3 +279,46 @@ Worst transition           A 120 ps, B 90 ps 106.4 ps   86.6 ps
 Static IR drop, worse rail 2%                0.94%      0.94%
 Instances moved by the ECO 3%                none       2 of 85,817 (0.002%)
 ========================== ================= ========== ====================
+
+=================
+9 The 1 GHz grade
+=================
+
+The 1 GHz grade, configuration ``mju_fast``, is the same RTL built for a
+1,000 ps ``clk`` at SS in revision A's die, with revision B's 10 ps of
+hold uncertainty and 90 ps transition limit. ``make CONFIG=mju_fast gds
+views`` (or ``make fast-views``) writes its views into ``build/mju_fast/``
+under the same names as revision A's (section 2), and its hand-off SDC as
+``views/mju_fast_func.sdc`` and ``views/mju_fast_shift.sdc``. The cell is
+``mju`` and the libraries are named by corner, as for A and B, so one of
+the three can be loaded at a time.
+
+The grade differs from revisions A and B as given in the following table.
+
+==================== ===================== ===================== =====================
+Item                 Revision A            Revision B            1 GHz grade
+==================== ===================== ===================== =====================
+``clk`` period       1,176 ps              1,176 ps              1,000 ps
+Hold uncertainty     5 ps                  10 ps                 10 ps
+Maximum transition   120 ps                90 ps                 90 ps
+Crossings and resets 1,176 ps              1,176 ps              1,000 ps
+Port budgets         section 3             section 3             section 3, unchanged in ps
+Die, pins, macros    section 3             A's                   A's
+Clock tree           section 4             A's                   A's, with a cursor branch
+Built by             ``make gds views``    ``make views-b``      ``make fast-views``
+Sign-off name        ``mju``               ``mju_b``             ``mju_fast``
+==================== ===================== ===================== =====================
+
+Because the port budgets keep their external delays in picoseconds, the
+time left inside the block on a port path is 168 ps shorter than in A and
+B (Nueces-MJU specification, section 19). The accelerator's side of each
+interface is unchanged.
+
+The grade's tree adds one branch for the cursor's and the tie resolver's
+4,373 registers, rooted on the clock gates' root net, so that the cursor
+loop has one common clock path. On the global route estimate of run r28
+the branch's registers arrive at a mean of 274.7 ps at SS, 28.1 ps after
+the free registers, and lie within 29.3 ps of each other, and the latest
+sink of ``clk`` arrives at 311.7 ps. The grade has no final database yet,
+so its views, its extracted clock figures and its port skew are not
+available, and section 4's figures are revision A's alone.

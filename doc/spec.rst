@@ -1399,14 +1399,21 @@ The grade's clock tree is revision A's (section 13) with one addition, the
 cursor branch. Before the tree is built, every register of the cursor and
 the tie resolver is moved onto one buffer's net, to which the builder gives
 a tree of its own. That buffer is then taken out, and the branch's root
-takes its place and is tapped like a clock gate, on the tree net whose
-arrival lies closest to the mean arrival of the free registers less the
-branch's depth. No later step moves a leaf into or out of the branch. The
-branch's root drives 16 buffers over about 80 um, so it gets a copy beside
-it, as the other roots do, and the two share the input net where the
-branch's common path ends. Run r27 gives the branch about 150 ps of
-depth, and its registers 53.6 ps apart at SS at global route, against
-77.1 ps on revision A's tree. The copy of the root takes part of that
-spread, and the pair FIFO's registers, which stay on the free tree, then
-arrive about 100 ps before the port budgets' reference register. Neither is
-settled yet.
+takes its place. The root is tapped like a clock gate, on the tree net
+whose arrival lies closest to the mean arrival of the free registers less
+the branch's depth, where the free registers are those that the trunk
+reaches through buffers alone, the branch's left out. No later step moves
+a leaf into or out of the branch. The branch's root drives 16 buffers over
+about 80 um, so it gets a copy beside it, as the other roots do, and the
+two share the input net where the branch's common path ends.
+
+The branch is about 150 ps deep, and the earliest net that a gate or the
+branch may take, the gate root's, arrives about 133 ps after the pin at
+SS, so the branch's registers arrive after the free registers' mean, by
+28.1 ps at SS on the global route estimate of run r28. Paths from the
+branch to the rest of the block carry that skew against them, and paths
+into the branch carry it for them. The cursor loop itself stays inside the
+branch. Its registers lie within 29.3 ps of each other at SS on the global
+route estimate of run r28, against 77.1 ps on revision A's tree (run r27).
+The spread on extracted wires has not been measured, since the grade has
+no final database yet.

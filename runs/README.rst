@@ -41,6 +41,8 @@ r25   two builds to global      e44724c,     +5.5   0     +5.1   0        --    
 r26   clean run, release 1.0.1  0e6ceeb      +20.5  0     +5.8   0        0     18,566         r26_release_signoff
 r27   1 GHz grade, G0 tree      0e6ceeb+     +5.7   0     +4.8   0        --    19,324 cells   r27_fast_first
 r27   1 GHz grade, G2 tree      cb6aff0      -40.5  -163  +4.3   0        --    19,282 cells   r27_fast_first
+r28   1 GHz grade, G3 tree      664705a      +5.0   0     +5.0   0        --    19,352 cells   r28_fast_signoff
+r28   1 GHz grade, route        c80c00b      +1.9   --    -29.6  0        0     --             r28_fast_signoff
 ===== ========================= ============ ====== ===== ====== ======== ===== ============== =====================
 
 Areas of r01 include the 6,609 um2 of macros. The r03 rows ran on the
@@ -91,3 +93,9 @@ r20 and r23 figures come from the global route stage of their last trial
 (setup and hold as that stage reports them, with the width credit).
 Run r24 built every stage from an empty build folder, and its figures are
 the sign-off command's for revision A, read as for r15.
+
+The r27 rows and r28's first row are the global route stage's own figures
+at its end. r28's second row is read by the repair stage on the routed
+database with extracted parasitics, before its repairs, in the flow's
+view, where the scan enable is left free so that shift paths take hold
+repair, and its marker count is the detailed router's.

@@ -154,13 +154,30 @@ Runs at another thread count are not expected to repeat.
 The grade (`make CONFIG=mju_fast`, build folder `build/mju_fast/`) runs
 the same RTL at 1 GHz at SS in revision A's die, with revision B's
 reliability limits and its own locked limits (`signoff/mju_fast.limits.toml`).
-It has been built to global route only (run r27) and is not signed off.
-With revision A's clock tree it ended at +5.7 ps setup on the global route
-estimate, with the cursor loop as its worst path. Its tree stage now gives
-the cursor a branch of its own, which brought the cursor's registers
-within 53.6 ps of each other but left the pair FIFO's port registers
-100 ps before the mean arrival, so the global route stage ends at -40.5 ps.
+It is **not signed off**: no sign-off verdict has been reached for it.
 `make signoff-fast` builds it and runs its sign-off and own checks.
+
+Its clock tree gives the cursor's and the tie resolver's 4,373 registers
+a branch of their own with one common clock path. Run r28 built it from
+an empty build folder (stages to global route at commit 664705a, the rest
+at c80c00b). The figures reached so far are given in the following table.
+
+| Figure | Limit | 1 GHz grade (r28) |
+|---|---|---|
+| Setup at SS, 1 GHz, at the end of global route (flow's estimate) | >= 0 | +5.0 ps |
+| Hold at the end of global route (flow's estimate, 10 ps uncertainty) | >= 0 | +5.0 ps |
+| Cursor registers' spread at SS, global route estimate | zero skew intended | 29.3 ps (A's tree: 77.1 ps, r27) |
+| Overflow after global route | 0 | 0 |
+| Router markers after detailed route | 0 | 0 |
+| Setup at SS on extracted wires, before the repair stage (flow's view) | >= 0 | +1.9 ps |
+| Cell area at the end of global route | none | 19,352 um2 |
+| Sign-off | SIGNOFF PASS | not reached |
+
+The repair stage (hold buffers, transition and the reroute) was still
+routing when this record was closed, so the grade's final figures,
+its views and its verdict are open; `signoff/pending` holds the row. Run
+r28's record gives the stage times, the tree's arrivals by branch and
+the worst paths at global route.
 
 ## Repository
 
@@ -243,6 +260,12 @@ limits of the sign-off, as the sign-off command reports them:
 - In the shift mode a fresh OpenSTA session with the hand-off SDC leaves
   the registers behind clock gates untimed, since their test enable is
   held at 1, which the sign-off command times (run r26).
+- Revisions A and B are signed off at commit 0e6ceeb (run r26). The
+  commits after it change the clock tree and repair stages only where the
+  configuration is the grade, and revision A's clock tree database at
+  commit c80c00b has the same digest as at 0e6ceeb (run r28), but no full
+  `make signoff` of A and B has been run at a later commit yet: the one
+  started at c80c00b was stopped before its route (run r28).
 
 The sign-off command is used as installed. No check of its own is
 replaced by a project script.
