@@ -319,6 +319,10 @@ The grade's tree adds one branch for the cursor's and the tie resolver's
 loop has one common clock path. On the global route estimate of run r28
 the branch's registers arrive at a mean of 274.7 ps at SS, 28.1 ps after
 the free registers, and lie within 29.3 ps of each other, and the latest
-sink of ``clk`` arrives at 311.7 ps. The grade has no final database yet,
-so its views, its extracted clock figures and its port skew are not
-available, and section 4's figures are revision A's alone.
+sink of ``clk`` arrives at 311.7 ps. On the extracted wires of the final
+database the branch's registers lie within 49.1 ps of each other at SS.
+
+The grade is not signed off. Run r28's views exist, but its final
+database misses setup by 23.9 ps at SS on ``pair_tready`` and the 90 ps
+transition limit on four clock buffer inputs, so they are not for use.
+Section 4's clock figures are revision A's alone.

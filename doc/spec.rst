@@ -1415,5 +1415,5 @@ branch to the rest of the block carry that skew against them, and paths
 into the branch carry it for them. The cursor loop itself stays inside the
 branch. Its registers lie within 29.3 ps of each other at SS on the global
 route estimate of run r28, against 77.1 ps on revision A's tree (run r27).
-The spread on extracted wires has not been measured, since the grade has
-no final database yet.
+On the extracted wires of run r28's final database they lie within
+49.1 ps of each other at SS.

@@ -81,7 +81,8 @@ The picture ``layout_placed.png`` shows the repaired placement of r03 (cell
 and macro outlines only), and ``layout_routed.png`` the final database of
 r26 with its macros, clock wires and M8/M9 straps, both made by
 ``scripts/layout_picture.py``. ``ir_vss.png`` is the VSS drop map of r15,
-made by ``scripts/ir_map.py``.
+made by ``scripts/ir_map.py``. ``layout_fast.png`` is the final database of the 1 GHz
+grade in r28, drawn the same way.
 
 ``signoff.csv`` holds the main figures of the full sign-off runs, as
 written by ``signoff run signoff/mju.toml --record`` (revision A) and

@@ -23,7 +23,7 @@ floorplan   19        cts         180
 taps        12        postcts     327
 pdn         15        grt         3,888
 scan        34        route       4,978
-place       50        eco         not ended
+place       50        eco         6,501
 resize      991       sign-off    not run
 =========== ========= =========== =========
 
@@ -110,11 +110,63 @@ cells and added 495 buffers for transition, one swap for setup and 1,784
 hold buffers, and then rerouted 10,365 nets around the new and moved
 cells, which started the router at 32,893 markers.
 
-The stage's detailed route ran from 17:50, and after three passes it held
-5,128 markers (pass times of about 10 minutes). It had not ended when this
-record was closed at 19:00, so the grade has no final database, views,
-sign-off verdict or own-check results from this run. ``signoff/pending``
-keeps the grade's row.
+The stage waited 24 minutes for the router lock (below) and took 6,501 s
+with the wait. Its detailed route started at 32,893 markers and ended with
+none after 60 minutes. After the reroute it swapped 226 drivers to a
+faster flavor for transition and none to a slower one for hold, and ended
+at -24.0 ps setup and +6.5 ps hold in the flow's view, with 20 pins above
+90 ps at SS: four clock buffer inputs on the register root's net
+(``clkbuf_3_1_0_clk_regs/A`` 117.9 ps, ``clkbuf_3_0_0_clk_regs/A``
+117.8 ps, ``clkbuf_3_2_0_clk_regs/A`` 102.8 ps, ``clkbuf_3_3_0_clk_regs/A``
+95.4 ps) and 16 signal pins up to 104.3 ps, most of them hold buffers'
+inputs. The stage does not touch clock nets, and its flavor swaps stop at
+SLVT.
+
+Sign-off
+========
+
+``signoff run signoff/mju_fast.toml --record`` on the final database gave
+the following failed checks; every other check that applies passed
+(lock, size, structure, bench, placement, design, coverage, crossings,
+grid, equiv, mutants, macros, gatesim, lvs, parasitics, corners, drc,
+rtl, routing)::
+
+   FAIL  electrical   7 of 13 items passed
+         fail slew/func/SS: 20 pins over; worst clkbuf_3_1_0_clk_regs/A 0.1179 ns (at most 0.09)
+         fail slew/func/TT: 4 pins over; ... FF: 4 pins over (the same clock inputs)
+   FAIL  slack        35 of 36 items passed
+         fail setup/func/SS: -0.023921 ns (at least 0), pair_tready to
+         u_pair_fifo.read_reserved[2]$_SDFF_PP0_/D; 104 of 27623 endpoints miss, by 0.9515 ns in all
+   FAIL  power        3 of 4 items passed
+         fail period/clk: the workload test=workload runs clk at 1.176 ns, and the mode
+         func signs it off at 1 ns; pass the bench that period in power.workload
+   ERROR ir           0 of 1 items passed (no power, as above)
+
+Hold passed at every corner. The three misses have separate causes:
+
+- Setup: the worst path is again ``pair_tready`` into the pair FIFO's
+  registers, whose budget counts from the mean arrival of all registers.
+  The cursor branch and the two normalizer branches arrive 28 to 52 ps
+  after the free registers at global route, so the mean lies later than
+  the free tree that holds the pair FIFO. The same hand-off SDC read in a
+  fresh ``sta`` gives -23.9 ps. With the register clock pins' own arrivals
+  instead (``scripts/paths_report.tcl``, which reads the constraints as
+  the flow does), the worst setup of ``clk`` is +9.6 ps on the cursor loop
+  and +15.6 ps on ``pair_tready``. On extracted wires the cursor's
+  registers lie within 49.1 ps of each other (29.3 ps on the global route
+  estimate).
+- Transition: the register root's net, ``clknet_0_clk_regs``, read
+  100.1 ps on the tree stage's own estimate and kept its BUFx24, the
+  largest buffer, so its four loads routed at 95 to 118 ps. On revision A's
+  tree no pin reads above 86.6 ps at B's limit (run r26); why the grade's
+  register root is slower has not been traced. The 16 signal pins are
+  mostly the repair stage's hold buffers on long wires.
+- Power and IR drop: the grade's sign-off configuration did not pass the
+  testbench its 1 ns period. The testbench takes ``+period_ns``, and the
+  configuration now passes ``test=workload +period_ns=1.0``. ``signoff run
+  signoff/mju_fast.toml --only power,ir`` on the same final database then
+  passed both: 113.0 mW at SS in ``func`` (an estimate, as for A) and
+  1.10% (6.94 mV) of static IR drop.
 
 Revision A beside it
 ====================
@@ -134,10 +186,11 @@ B were not built further.
 What follows
 ============
 
-The grade's next run resumes from this run's routed database. The repair
-stage added 1,784 hold buffers and rerouted 10,365 nets, which cost more
-router passes than the first route's tail, so the hold repair at global
-route needs a closer look: its endpoints at -29.6 ps in the flow's view
-include shift paths, which the functional sign-off does not time. Revision
-A and B must then be built and signed off at the grade's commit, as the
-release asks.
+The next run of the grade needs the free register tree at the mean
+arrival of the other branches, or the port registers on late taps, so that
+``pair_tready`` gets its budget back; the register root's net split as
+the cursor branch's root is, so that no clock input exceeds 90 ps; and a
+repair stage that keeps setup through its hold buffers, since setup fell
+from +1.9 ps to -24.0 ps in the flow's view over the stage. Revisions A and
+B must then be built and signed off at the grade's commit, as the release
+asks.

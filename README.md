@@ -154,30 +154,38 @@ Runs at another thread count are not expected to repeat.
 The grade (`make CONFIG=mju_fast`, build folder `build/mju_fast/`) runs
 the same RTL at 1 GHz at SS in revision A's die, with revision B's
 reliability limits and its own locked limits (`signoff/mju_fast.limits.toml`).
-It is **not signed off**: no sign-off verdict has been reached for it.
-`make signoff-fast` builds it and runs its sign-off and own checks.
+It is **not signed off**: run r28 built it from an empty build folder
+(stages to global route at commit 664705a, the rest at c80c00b), and its
+sign-off run failed setup by 23.9 ps and the transition limit. `make
+signoff-fast` builds it and runs its sign-off and own checks.
 
 Its clock tree gives the cursor's and the tie resolver's 4,373 registers
-a branch of their own with one common clock path. Run r28 built it from
-an empty build folder (stages to global route at commit 664705a, the rest
-at c80c00b). The figures reached so far are given in the following table.
+a branch of their own with one common clock path. The figures of run r28
+are given in the following table, from the sign-off command on the final
+database unless the row says otherwise.
 
-| Figure | Limit | 1 GHz grade (r28) |
+| Figure | Limit | 1 GHz grade (r28, c80c00b) |
 |---|---|---|
-| Setup at SS, 1 GHz, at the end of global route (flow's estimate) | >= 0 | +5.0 ps |
-| Hold at the end of global route (flow's estimate, 10 ps uncertainty) | >= 0 | +5.0 ps |
-| Cursor registers' spread at SS, global route estimate | zero skew intended | 29.3 ps (A's tree: 77.1 ps, r27) |
-| Overflow after global route | 0 | 0 |
-| Router markers after detailed route | 0 | 0 |
-| Setup at SS on extracted wires, before the repair stage (flow's view) | >= 0 | +1.9 ps |
-| Cell area at the end of global route | none | 19,352 um2 |
-| Sign-off | SIGNOFF PASS | not reached |
+| Setup at SS, 1 GHz, 35 ps uncertainty | >= 0 | -23.9 ps, `pair_tready` to the pair FIFO; 104 endpoints miss |
+| Hold at every corner, 10 ps uncertainty | >= 0 | met |
+| Maximum transition | 90 ps | 117.9 ps on a clock buffer input; 20 pins over at SS |
+| Cursor registers' spread at SS | zero skew intended | 49.1 ps extracted, 29.3 ps at global route (A's tree: 77.1 ps at global route, r27) |
+| Router markers | 0 | 0 |
+| DRC, LVS, equivalence, gate simulation | as for A | passed |
+| Power at SS, `func`, workload at 1 ns (estimate) | none | 113.0 mW (`--only power,ir` run after the fix below) |
+| Static IR drop per rail | <= 2% | 1.10% (6.94 mV), same run |
+| Sign-off | SIGNOFF PASS | FAIL (electrical, slack; power and ir before the fix) |
 
-The repair stage (hold buffers, transition and the reroute) was still
-routing when this record was closed, so the grade's final figures,
-its views and its verdict are open; `signoff/pending` holds the row. Run
-r28's record gives the stage times, the tree's arrivals by branch and
-the worst paths at global route.
+The setup miss is a port path: the free register tree, which holds the
+pair FIFO's registers, arrives 28 to 52 ps before the cursor and
+normalizer branches, so the mean arrival that the port budgets count from
+lies late. Timed from the register clock pins alone, the worst `clk` path
+is +9.6 ps on the cursor loop. The transition miss is the register root's
+net, which the grade's tree left slower than revision A's. The power
+check needs the testbench run at 1 ns, which the configuration now
+passes; a run of the power and IR checks alone on the same database
+passed with it. Run r28's record gives
+the stage times, the tree's arrivals by branch and the failed checks.
 
 ## Repository
 
