@@ -43,6 +43,7 @@ r27   1 GHz grade, G0 tree      0e6ceeb+     +5.7   0     +4.8   0        --    
 r27   1 GHz grade, G2 tree      cb6aff0      -40.5  -163  +4.3   0        --    19,282 cells   r27_fast_first
 r28   1 GHz grade, G3 tree      664705a      +5.0   0     +5.0   0        --    19,352 cells   r28_fast_signoff
 r28   1 GHz grade, route        c80c00b      +1.9   --    -29.6  0        0     --             r28_fast_signoff
+r28   1 GHz grade, sign-off     c80c00b      -23.9  -952  +6.6   0        0     19,369         r28_fast_signoff
 ===== ========================= ============ ====== ===== ====== ======== ===== ============== =====================
 
 Areas of r01 include the 6,609 um2 of macros. The r03 rows ran on the
@@ -99,4 +100,5 @@ The r27 rows and r28's first row are the global route stage's own figures
 at its end. r28's second row is read by the repair stage on the routed
 database with extracted parasitics, before its repairs, in the flow's
 view, where the scan enable is left free so that shift paths take hold
-repair, and its marker count is the detailed router's.
+repair, and its marker count is the detailed router's. Its third row is
+the sign-off command's, read as for r24, with area as cells plus macros.

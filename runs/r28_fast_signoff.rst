@@ -24,7 +24,7 @@ taps        12        postcts     327
 pdn         15        grt         3,888
 scan        34        route       4,978
 place       50        eco         6,501
-resize      991       sign-off    not run
+resize      991       sign-off    1,714
 =========== ========= =========== =========
 
 The first global route of the grt stage took 31 min 16 s. It ran 218
@@ -129,7 +129,7 @@ Sign-off
 the following failed checks; every other check that applies passed
 (lock, size, structure, bench, placement, design, coverage, crossings,
 grid, equiv, mutants, macros, gatesim, lvs, parasitics, corners, drc,
-rtl, routing)::
+rtl, routing, clocks, constrained, sdc, goals)::
 
    FAIL  electrical   7 of 13 items passed
          fail slew/func/SS: 20 pins over; worst clkbuf_3_1_0_clk_regs/A 0.1179 ns (at most 0.09)
@@ -142,7 +142,13 @@ rtl, routing)::
          func signs it off at 1 ns; pass the bench that period in power.workload
    ERROR ir           0 of 1 items passed (no power, as above)
 
-Hold passed at every corner. The three misses have separate causes:
+The verdict line was ``SIGNOFF FAIL mju_fast (not signed off): 24 passed;
+failed: power, ir, slack, electrical``, after 1,714 s. Hold passed at
+every corner: +6.6 ps at FF, +13.7 ps at TT and +28.7 ps at SS. Setup in
+``func`` read +81.4 ps at TT and +137.2 ps at FF. The port registers lie
+within 44.7 ps of the mean arrival, cell area is 12,627.6 um2 (revision A
+11,824.4 um2 in r26) and 92,972 cells are placed. The three misses have
+separate causes:
 
 - Setup: the worst path is again ``pair_tready`` into the pair FIFO's
   registers, whose budget counts from the mean arrival of all registers.
@@ -167,6 +173,26 @@ Hold passed at every corner. The three misses have separate causes:
   signoff/mju_fast.toml --only power,ir`` on the same final database then
   passed both: 113.0 mW at SS in ``func`` (an estimate, as for A) and
   1.10% (6.94 mV) of static IR drop.
+
+Own checks
+==========
+
+``make signoff-fast`` then ran the project's own checks on the final
+database. The target script (``scripts/targets.tcl``) passed: insertion
+delay 336.2 ps at SS and 223.6 ps at FF (at most 350 ps), hold buffers
+4.00% of cell area (at most 10%), SLVT 2.37% of cells (at most 25%). The
+spread of the ``clk`` sinks is 138.7 ps at SS and 98.2 ps at FF, against
+105.0 and 68.3 ps for revision A in r26. Every macro was judged, and six
+of the left staging macros are clocked after their input registers, by
+35.1 to 41.1 ps at SS and 29.4 to 34.6 ps at FF, where revision A's lead
+them; sign-off's hold at those macros passed, with the flow's hold
+buffers. The script's line on slow nets still names revision B where it
+runs for the grade, which is a label fault of the script.
+
+The scan shift simulation on the grade's netlist passed (``scan_shift: 16
+of 16 chains pass, 13,130 flops``), and the four-state check passed
+(``FOUR-STATE PASS 425 cycles checked``). ``make signoff-fast`` ended
+``make signoff-fast: failed: signoff``.
 
 Revision A beside it
 ====================
