@@ -52,10 +52,10 @@ it.
 | Static IR drop per rail | <= 2% | 0.94% (5.93 mV) | 0.94% (5.93 mV) |
 | Die area | <= 31,330 um2 | 31,325 um2 (201.42 x 155.52 um) | same outline |
 | Starting utilization | 54% +/- 1 | 53.99% | same |
-| Insertion delay from the clk pin | <= 350 ps | 336.2 ps SS, 223.6 ps FF |
-| Clock skew, spread of the clk sinks | none | 138.7 ps SS, 98.2 ps FF |
-| Hold buffers, SLVT share | <= 10%, <= 25% | 4.00%, 2.37% |
-| Scan shift, four-state | pass | 16 of 16 chains, 425 cycles |
+| Insertion delay from the clk pin (target script) | <= 350 ps | 336.2 ps SS, 223.6 ps FF |
+| Clock skew, spread of the clk sinks (target script) | none | 138.7 ps SS, 98.2 ps FF |
+| Hold buffers, SLVT share (target script) | <= 10%, <= 25% | 4.00%, 2.37% |
+| Scan shift, four-state (own checks) | pass | 16 of 16 chains, 425 cycles |
 | Router markers | 0 | 0 | 0 |
 | DRC | no class beyond a stock block's | no marker | no marker |
 | Instances moved by the ECO | <= 3% | n/a | 2 of 85,817 (0.002%); 757 added, 2,117 resized or swapped |
@@ -174,11 +174,11 @@ database unless the row says otherwise.
 | Hold at FF, TT, SS, 10 ps uncertainty | >= 0 | +6.6, +13.7, +28.7 ps |
 | Port registers against the mean arrival | sign-off's clocks check | 44.7 ps (passed) |
 | Maximum transition | 90 ps | 117.9 ps on a clock buffer input; 20 pins over at SS |
-| Cursor registers' spread at SS | zero skew intended | 49.1 ps extracted, 29.3 ps at global route (A's tree: 77.1 ps at global route, r27) |
-| Insertion delay from the clk pin | <= 350 ps | 336.2 ps SS, 223.6 ps FF |
-| Clock skew, spread of the clk sinks | none | 138.7 ps SS, 98.2 ps FF |
-| Hold buffers, SLVT share | <= 10%, <= 25% | 4.00%, 2.37% |
-| Scan shift, four-state | pass | 16 of 16 chains, 425 cycles |
+| Cursor registers' spread at SS (`scripts/paths_report.tcl`) | zero skew intended | 49.1 ps extracted, 29.3 ps at global route (A's tree: 77.1 ps at global route, r27) |
+| Insertion delay from the clk pin (target script) | <= 350 ps | 336.2 ps SS, 223.6 ps FF |
+| Clock skew, spread of the clk sinks (target script) | none | 138.7 ps SS, 98.2 ps FF |
+| Hold buffers, SLVT share (target script) | <= 10%, <= 25% | 4.00%, 2.37% |
+| Scan shift, four-state (own checks) | pass | 16 of 16 chains, 425 cycles |
 | Router markers | 0 | 0 |
 | DRC, LVS, equivalence, gate simulation | as for A | passed |
 | Power at SS, `func`, workload at 1 ns (estimate) | none | 113.0 mW (`--only power,ir` run after the fix below) |
@@ -193,8 +193,8 @@ is +9.6 ps on the cursor loop. The transition miss is the register root's
 net, which the grade's tree left slower than revision A's. The power
 check needs the testbench run at 1 ns, which the configuration now
 passes; a run of the power and IR checks alone on the same database
-passed with it. Run r28's record gives
-the stage times, the tree's arrivals by branch and the failed checks.
+passed with it. Run r28's record gives the stage times, the tree's
+arrivals by branch and the failed checks.
 
 ## Repository
 
