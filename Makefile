@@ -115,11 +115,11 @@ $(eval $(call stage,detail,$(BUILD)/resize.odb,flow/timing.tcl $(FUNC_SDC)))
 # Clock tree to the final database (own stages)
 # ----------------------------------------------------------------------------
 
-$(eval $(call stage,cts,$(BUILD)/detail.odb,flow/timing.tcl $(FUNC_SDC)))
-$(eval $(call stage,postcts,$(BUILD)/cts.odb,flow/timing.tcl flow/mirror.tcl $(FUNC_SDC)))
-$(eval $(call stage,grt,$(BUILD)/postcts.odb,flow/timing.tcl $(FUNC_SDC)))
+$(eval $(call stage,cts,$(BUILD)/detail.odb,flow/timing.tcl flow/reference.tcl $(FUNC_SDC)))
+$(eval $(call stage,postcts,$(BUILD)/cts.odb,flow/timing.tcl flow/reference.tcl flow/mirror.tcl $(FUNC_SDC)))
+$(eval $(call stage,grt,$(BUILD)/postcts.odb,flow/timing.tcl flow/reference.tcl $(FUNC_SDC)))
 $(eval $(call stage,route,$(BUILD)/grt.odb,flow/timing.tcl $(FUNC_SDC),$(DRT_LOCK)))
-$(eval $(call stage,eco,$(BUILD)/route.odb,flow/timing.tcl flow/spef.tcl $(FUNC_SDC),$(DRT_LOCK)))
+$(eval $(call stage,eco,$(BUILD)/route.odb,flow/timing.tcl flow/reference.tcl flow/spef.tcl $(FUNC_SDC),$(DRT_LOCK)))
 
 FINAL := $(BUILD)/final/6_final.odb
 

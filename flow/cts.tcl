@@ -3,6 +3,7 @@
 # ============================================================================
 
 source [file dirname [info script]]/setup.tcl
+source $flow_dir/reference.tcl
 read_db $build/detail.odb
 source $flow_dir/timing.tcl
 
@@ -358,7 +359,7 @@ proc tap_clock_gates {} {
     foreach candidate $clock_tree {
       lassign $candidate net arrival x y
       if {[$net getName] eq "clknet_trunk" || [string match clknet_0_*_regs* [$net getName]]
-          || [dict exists $branch_nets [$net getName]]} {
+          || [dict exists $branch_nets [$net getName]] || [stage_net [$net getName]]} {
         continue
       }
       set distance [expr {(abs($x - $gate_x) + abs($y - $gate_y)) / 1000.0}]
@@ -435,6 +436,67 @@ set root_loads 8
 split_roots clknet_trunk
 split_roots clknet_ring_trunk
 
+# ----------------------------------------------------------------------------
+# Free register stage (1 GHz grade)
+# ----------------------------------------------------------------------------
+
+# In the grade the free registers, which hold the pair FIFO and the row
+# streams' input registers, came 28 to 52 ps before the cursor branch and
+# the normalizers, which cannot tap earlier than the gate root (run r28).
+# The port budgets count from the mean arrival, so the pair_tready paths
+# into the pair FIFO missed setup by 23.9 ps. Both halves of the register
+# root also sat at the centre and drove their loads over up to 75 um, and
+# their loads read up to 118 ps at SS once routed. In the grade each half
+# gets a stage of its own: a buffer at the centre, where the root was, on
+# the trunk as before, and the half's root moved to the centre of its own
+# loads. That puts the free registers one stage later and shortens the
+# roots' nets.
+set free_stage [expr {$config eq "mju_fast"}]
+if {$free_stage} {
+  estimate_parasitics -placement
+  set free_before [mean_arrival [clocked_sinks [$block findNet clknet_trunk]]]
+  set index 0
+  foreach root_name {clkbuf_0_clk_regs clkbuf_0_clk_regs_copy} {
+    set root [$block findInst $root_name]
+    if {$root eq "NULL"} {
+      error "cts: $root_name is not on the trunk"
+    }
+    set input [$root findITerm A]
+    set stage [odb::dbInst_create $block [$root getMaster] clkbuf_free_$index]
+    set stage_net [odb::dbNet_create $block clknet_free_$index]
+    $stage_net setSigType CLOCK
+    [$stage findITerm A] connect [$input getNet]
+    [$stage findITerm Y] connect $stage_net
+    $stage setLocation {*}[$root getLocation]
+    $stage setPlacementStatus PLACED
+    $input disconnect
+    $input connect $stage_net
+
+    set xs {}
+    set ys {}
+    foreach iterm [[[$root findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend xs [lindex [[$iterm getInst] getLocation] 0]
+        lappend ys [lindex [[$iterm getInst] getLocation] 1]
+      }
+    }
+    $root setLocation [expr {round([tcl::mathop::+ {*}$xs] / [llength $xs])}] \
+      [expr {round([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+    puts [format "cts: %s behind clkbuf_free_%d, moved to the centre of its %d loads at %.1f %.1f um" \
+      $root_name $index [llength $xs] {*}[lmap v [$root getLocation] {expr {$v / 1000.0}}]]
+    incr index
+  }
+  estimate_parasitics -placement
+  puts [format "cts: free registers from %.1f to %.1f ps (SS mean) behind the free stage" \
+    $free_before [mean_arrival [clocked_sinks [$block findNet clknet_trunk]]]]
+}
+
+# Nets that no gate, leaf or macro may tap: the free stage's nets carry one
+# long wire each
+proc stage_net {name} {
+  return [expr {$::free_stage && [string match clknet_free_* $name]}]
+}
+
 # The builder's branch buffers serve fixed regions, and some leaves were
 # left on a branch 60 um away (clknet_5_1__leaf_clk_regs in run r21, whose
 # leaves read 102 ps at SS and whose registers were the latest at 328 ps).
@@ -448,7 +510,7 @@ proc retap_leaves {trunk_name} {
   set branch_nets [cursor_nets]
   foreach entry [tree_nets $trunk_name arrival_max_rise] {
     lassign $entry net arrival x y
-    if {[dict exists $branch_nets [$net getName]]} {
+    if {[dict exists $branch_nets [$net getName]] || [stage_net [$net getName]]} {
       continue
     }
     foreach iterm [$net getITerms] {
@@ -616,7 +678,12 @@ dict for {name entries} $macro_pins {
   set best ""
   foreach candidate [dict get $nets_of $root_net] {
     lassign $candidate net arrival x y
-    if {[dict exists $branch_nets [$net getName]]} {
+    if {[dict exists $branch_nets [$net getName]] || [stage_net [$net getName]]} {
+      continue
+    }
+    # In the grade the register roots keep to their own halves: a macro
+    # buffer 55 um off the root (run r28) loaded its far inputs to 118 ps
+    if {$free_stage && [string match clknet_0_*_regs* [$net getName]]} {
       continue
     }
     set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / 1000.0}]
@@ -753,6 +820,7 @@ puts "cts: $upper_nets upper tree nets on the trunk rule"
 
 detailed_placement
 estimate_parasitics -placement
+constraints_on_parasitics {set_wire_rc -clock -layer M7}
 
 report_clock_latency -include_internal_latency
 report_clock_skew -digits 1

@@ -4,6 +4,7 @@
 
 set ::flow_corners {slow SS typical TT fast FF}
 source [file dirname [info script]]/setup.tcl
+source $flow_dir/reference.tcl
 read_db $build/route.odb
 set ::clock_tree_built 1
 source $flow_dir/timing.tcl
@@ -20,6 +21,7 @@ set block [ord::get_db_block]
 exec env DATABASE=$build/route.odb SPEF=$build/eco_route.spef \
   openroad -exit -no_init -threads 8 $flow_dir/spef.tcl > $build/eco_extract.log 2>@1
 read_spef $build/eco_route.spef
+constraints_on_parasitics
 
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
@@ -581,6 +583,100 @@ foreach {endpoint cells} $hold_paths {
   }
 }
 puts "eco: $hold_swaps cells swapped to a slower flavor for hold"
+
+# ----------------------------------------------------------------------------
+# Setup after the reroute (1 GHz grade)
+# ----------------------------------------------------------------------------
+
+# In the grade the hold buffers and the reroute took setup at SS from +1.9
+# to -24.0 ps after the last repair that could still move cells (run r28).
+# Each endpoint below 3 ps at SS therefore gets the cells of its worst path
+# one flavor faster, from the endpoint back, as the transition swaps above
+# do. A swap keeps every wire. It is taken back where it leaves the
+# endpoint no better, or where the cell's own pins fall below the routed
+# hold floor at TT or FF. SLVT stays under a fifth of the cells, well
+# inside the specification's quarter.
+if {$config eq "mju_fast"} {
+  set setup_floor 3.0
+  set slvt_cap [expr {[llength [$block getInsts]] / 5}]
+  set slvt 0
+  foreach inst [$block getInsts] {
+    incr slvt [string match *_ASAP7_75t_SL [[$inst getMaster] getName]]
+  }
+  proc endpoint_setup {name} {
+    return [get_property [sta::find_pin $name] slack_max]
+  }
+  proc cell_hold {inst} {
+    set worst 1e9
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set worst [expr {min($worst, [get_property [sta::find_pin [$iterm getName]] slack_min])}]
+    }
+    return $worst
+  }
+
+  set setup_swaps 0
+  for {set round 1} {$round <= 3} {incr round} {
+    set setup_paths {}
+    foreach path [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1000 \
+        -endpoint_path_count 1 -slack_max $setup_floor -scenes {slow}] {
+      set cells {}
+      foreach point [get_property $path points] {
+        set iterm [sta::sta_to_db_pin [get_property $point pin]]
+        if {[get_property [get_property $point pin] direction] eq "output" && $iterm ne "NULL"} {
+          set cells [linsert $cells 0 [[$iterm getInst] getName]]
+        }
+      }
+      set iterm [sta::sta_to_db_pin [get_property $path endpoint]]
+      if {$iterm ne "NULL"} {
+        lappend setup_paths [$iterm getName] $cells
+      }
+    }
+    puts "eco: setup round $round, [expr {[llength $setup_paths] / 2}] endpoints below $setup_floor ps"
+    if {![llength $setup_paths]} {
+      break
+    }
+    set round_swaps 0
+    foreach {endpoint cells} $setup_paths {
+      foreach name $cells {
+        if {[endpoint_setup $endpoint] >= $setup_floor || $slvt >= $slvt_cap} {
+          break
+        }
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
+          continue
+        }
+        set master [$inst getMaster]
+        if {![regexp {^(.*_ASAP7_75t_)(R|L)$} [$master getName] -> stem flavor]} {
+          continue
+        }
+        set output [$inst findITerm Y]
+        if {$output ne "NULL" && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} {
+          continue
+        }
+        set before_setup [endpoint_setup $endpoint]
+        set before_hold [cell_hold $inst]
+        $inst swapMaster [[ord::get_db] findMaster $stem[dict get $faster $flavor]]
+        if {[endpoint_setup $endpoint] <= $before_setup
+            || [cell_hold $inst] < min($before_hold, $hold_floor)} {
+          $inst swapMaster $master
+          continue
+        }
+        puts [format "eco: %s %s to %s for setup at %s, %.1f to %.1f ps" $name [$master getName] \
+          [[$inst getMaster] getName] $endpoint $before_setup [endpoint_setup $endpoint]]
+        incr slvt [string match *_SL [[$inst getMaster] getName]]
+        incr setup_swaps
+        incr round_swaps
+      }
+    }
+    if {!$round_swaps} {
+      break
+    }
+  }
+  puts "eco: $setup_swaps cells swapped to a faster flavor for setup, $slvt SLVT cells"
+}
 
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

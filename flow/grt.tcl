@@ -3,6 +3,7 @@
 # ============================================================================
 
 source [file dirname [info script]]/setup.tcl
+source $flow_dir/reference.tcl
 read_db $build/postcts.odb
 set ::clock_tree_built 1
 source $flow_dir/timing.tcl
@@ -18,6 +19,7 @@ set_global_routing_layer_adjustment M2 0.40
 pin_access
 global_route -congestion_iterations 100 -congestion_report_file $build/grt_congestion.rpt -verbose
 estimate_parasitics -global_routing
+constraints_on_parasitics
 
 report_worst_slack -max -digits 1
 report_tns -max -digits 1

@@ -3,11 +3,13 @@
 # ============================================================================
 
 source [file dirname [info script]]/setup.tcl
+source $flow_dir/reference.tcl
 read_db $build/cts.odb
 set ::clock_tree_built 1
 source $flow_dir/timing.tcl
 set_wire_rc -clock -layer M7
 estimate_parasitics -placement
+constraints_on_parasitics {set_wire_rc -clock -layer M7}
 
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

@@ -41,6 +41,12 @@ if {[info exists ::env(SPEF)]} {
   }
 }
 
+# The port budgets' reference register is chosen when the constraints are
+# read, so they are read again on the parasitics, as sign-off reads them.
+# Read before them only (the reports of runs r27 and r28), the reference
+# lay 40 ps early on the grade's routed database.
+read_sdc $root/constraints/${config}_func.sdc
+
 set count [expr {[info exists ::env(PATHS)] ? $::env(PATHS) : 5}]
 set side  [expr {$corner eq "fast" ? "min" : "max"}]
 
