@@ -457,33 +457,33 @@ if {$free_stage} {
   set free_before [mean_arrival [clocked_sinks [$block findNet clknet_trunk]]]
   set index 0
   foreach root_name {clkbuf_0_clk_regs clkbuf_0_clk_regs_copy} {
-    set root [$block findInst $root_name]
-    if {$root eq "NULL"} {
+    set half_root [$block findInst $root_name]
+    if {$half_root eq "NULL"} {
       error "cts: $root_name is not on the trunk"
     }
-    set input [$root findITerm A]
-    set stage [odb::dbInst_create $block [$root getMaster] clkbuf_free_$index]
+    set input [$half_root findITerm A]
+    set stage [odb::dbInst_create $block [$half_root getMaster] clkbuf_free_$index]
     set stage_net [odb::dbNet_create $block clknet_free_$index]
     $stage_net setSigType CLOCK
     [$stage findITerm A] connect [$input getNet]
     [$stage findITerm Y] connect $stage_net
-    $stage setLocation {*}[$root getLocation]
+    $stage setLocation {*}[$half_root getLocation]
     $stage setPlacementStatus PLACED
     $input disconnect
     $input connect $stage_net
 
     set xs {}
     set ys {}
-    foreach iterm [[[$root findITerm Y] getNet] getITerms] {
+    foreach iterm [[[$half_root findITerm Y] getNet] getITerms] {
       if {[$iterm isInputSignal]} {
         lappend xs [lindex [[$iterm getInst] getLocation] 0]
         lappend ys [lindex [[$iterm getInst] getLocation] 1]
       }
     }
-    $root setLocation [expr {round([tcl::mathop::+ {*}$xs] / [llength $xs])}] \
+    $half_root setLocation [expr {round([tcl::mathop::+ {*}$xs] / [llength $xs])}] \
       [expr {round([tcl::mathop::+ {*}$ys] / [llength $ys])}]
     puts [format "cts: %s behind clkbuf_free_%d, moved to the centre of its %d loads at %.1f %.1f um" \
-      $root_name $index [llength $xs] {*}[lmap v [$root getLocation] {expr {$v / 1000.0}}]]
+      $root_name $index [llength $xs] {*}[lmap v [$half_root getLocation] {expr {$v / 1000.0}}]]
     incr index
   }
   estimate_parasitics -placement

@@ -598,11 +598,18 @@ puts "eco: $hold_swaps cells swapped to a slower flavor for hold"
 # inside the specification's quarter.
 if {$config eq "mju_fast"} {
   set setup_floor 3.0
-  set slvt_cap [expr {[llength [$block getInsts]] / 5}]
+  set logic_cells 0
   set slvt 0
   foreach inst [$block getInsts] {
-    incr slvt [string match *_ASAP7_75t_SL [[$inst getMaster] getName]]
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER CORE_ANTENNACELL}
+        || [string match ENDCAP* [$master getType]]} {
+      continue
+    }
+    incr logic_cells
+    incr slvt [string match *_ASAP7_75t_SL [$master getName]]
   }
+  set slvt_cap [expr {$logic_cells / 5}]
   proc endpoint_setup {name} {
     return [get_property [sta::find_pin $name] slack_max]
   }
@@ -618,7 +625,7 @@ if {$config eq "mju_fast"} {
   }
 
   set setup_swaps 0
-  for {set round 1} {$round <= 3} {incr round} {
+  for {set round 1} {$round <= 5} {incr round} {
     set setup_paths {}
     foreach path [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1000 \
         -endpoint_path_count 1 -slack_max $setup_floor -scenes {slow}] {
@@ -675,7 +682,7 @@ if {$config eq "mju_fast"} {
       break
     }
   }
-  puts "eco: $setup_swaps cells swapped to a faster flavor for setup, $slvt SLVT cells"
+  puts "eco: $setup_swaps cells swapped to a faster flavor for setup, $slvt of $logic_cells cells SLVT"
 }
 
 report_worst_slack -max -digits 1
