@@ -1407,10 +1407,21 @@ a leaf into or out of the branch. The branch's root drives 16 buffers over
 about 80 um, so it gets a copy beside it, as the other roots do, and the
 two share the input net where the branch's common path ends.
 
+The free registers get one stage more than in revision A. Each half of
+the register root, which sat at the centre and drove its loads over up to
+75 um, is moved to the centre of its own loads, and a buffer at its former
+place on the trunk drives it. On the placement estimate of run r29 this
+took the free registers' mean arrival at SS from 256.6 to 275.1 ps at the
+tap step, nearer the branch and the normalizers, which hold two thirds of
+the registers and so set the mean arrival that the port budgets count
+from. The stage was added because run r28 missed setup on ``pair_tready``
+to the pair FIFO, whose registers are free ones.
+
 The branch is about 150 ps deep, and the earliest net that a gate or the
 branch may take, the gate root's, arrives about 133 ps after the pin at
 SS, so the branch's registers arrive after the free registers' mean, by
-28.1 ps at SS on the global route estimate of run r28. Paths from the
+28.1 ps at SS on the global route estimate of run r28 and by 10.9 ps on
+the placement estimate after the tree's repair in run r29. Paths from the
 branch to the rest of the block carry that skew against them, and paths
 into the branch carry it for them. The cursor loop itself stays inside the
 branch. Its registers lie within 29.3 ps of each other at SS on the global
