@@ -304,7 +304,7 @@ Maximum transition   120 ps                90 ps                 90 ps
 Crossings and resets 1,176 ps              1,176 ps              1,000 ps
 Port budgets         section 3             section 3             section 3, unchanged in ps
 Die, pins, macros    section 3             A's                   A's
-Clock tree           section 4             A's                   A's, with a cursor branch
+Clock tree           section 4             A's                   A's, cursor branch, free stage
 Built by             ``make gds views``    ``make views-b``      ``make fast-views``
 Sign-off name        ``mju``               ``mju_b``             ``mju_fast``
 ==================== ===================== ===================== =====================
@@ -316,13 +316,23 @@ interface is unchanged.
 
 The grade's tree adds one branch for the cursor's and the tie resolver's
 4,373 registers, rooted on the clock gates' root net, so that the cursor
-loop has one common clock path. On the global route estimate of run r28
-the branch's registers arrive at a mean of 274.7 ps at SS, 28.1 ps after
-the free registers, and lie within 29.3 ps of each other, and the latest
-sink of ``clk`` arrives at 311.7 ps. On the extracted wires of the final
-database the branch's registers lie within 49.1 ps of each other at SS.
+loop has one common clock path, and puts the free registers one buffer
+stage later than in revision A, so that they arrive with that branch.
+The clock figures of the grade's final database in run r29 are given in
+the following table.
 
-The grade is not signed off. Run r28's views exist, but its final
-database misses setup by 23.9 ps at SS on ``pair_tready`` and the 90 ps
-transition limit on four clock buffer inputs, so they are not for use.
-Section 4's clock figures are revision A's alone.
+======================================== =================== =====================
+Figure                                   SS                  Source
+======================================== =================== =====================
+Mean ``clk`` arrival at the registers    274.1 ps            sign-off command
+Port registers against the mean arrival  39.1 ps at most     sign-off command
+Cursor registers' spread                 50.4 ps             ``scripts/paths_report.tcl``
+Insertion delay from the ``clk`` pin     336.5 ps            ``scripts/targets.tcl``
+Clock skew, spread of the ``clk`` sinks  92.8 ps             ``scripts/targets.tcl``
+======================================== =================== =====================
+
+The grade is signed off by run r29 (``SIGNOFF PASS mju_fast``) with
++11.3 ps of setup and +8.4 ps of hold, and its views in
+``build/mju_fast/`` come from that run's final database. It is not yet
+released: a build from an empty build folder and the sign-off of
+revisions A and B at the same commit are still to be run. Section 4's clock figures are revision A's alone.

@@ -1420,11 +1420,14 @@ to the pair FIFO, whose registers are free ones.
 The branch is about 150 ps deep, and the earliest net that a gate or the
 branch may take, the gate root's, arrives about 133 ps after the pin at
 SS, so the branch's registers arrive after the free registers' mean, by
-28.1 ps at SS on the global route estimate of run r28 and by 10.9 ps on
-the placement estimate after the tree's repair in run r29. Paths from the
+28.1 ps at SS on the global route estimate of run r28. With the free
+stage of run r29 the branch is 10.9 ps after them on the placement
+estimate after the tree's repair, and 0.8 ps before them on the global
+route estimate. Paths from the
 branch to the rest of the block carry that skew against them, and paths
 into the branch carry it for them. The cursor loop itself stays inside the
 branch. Its registers lie within 29.3 ps of each other at SS on the global
 route estimate of run r28, against 77.1 ps on revision A's tree (run r27).
-On the extracted wires of run r28's final database they lie within
-49.1 ps of each other at SS.
+On the extracted wires of the final database they lie within 49.1 ps of
+each other at SS in run r28 and within 50.4 ps in run r29, which signed
+the grade off with +11.3 ps of setup at SS.

@@ -44,6 +44,9 @@ r27   1 GHz grade, G2 tree      cb6aff0      -40.5  -163  +4.3   0        --    
 r28   1 GHz grade, G3 tree      664705a      +5.0   0     +5.0   0        --    19,352 cells   r28_fast_signoff
 r28   1 GHz grade, route        c80c00b      +1.9   --    -29.6  0        0     --             r28_fast_signoff
 r28   1 GHz grade, sign-off     c80c00b      -23.9  -952  +6.6   0        0     19,369         r28_fast_signoff
+r29   1 GHz grade, G4 tree      c294ca8      +6.1   0     +5.0   0        --    19,306 cells   r29_fast_signoff
+r29   1 GHz grade, route        c294ca8      +7.1   --    -13.9  0        0     --             r29_fast_signoff
+r29   1 GHz grade, sign-off     c294ca8      +11.3  0     +8.4   0        0     19,278         r29_fast_signoff
 ===== ========================= ============ ====== ===== ====== ======== ===== ============== =====================
 
 Areas of r01 include the 6,609 um2 of macros. The r03 rows ran on the
@@ -83,11 +86,13 @@ and macro outlines only), and ``layout_routed.png`` the final database of
 r26 with its macros, clock wires and M8/M9 straps, both made by
 ``scripts/layout_picture.py``. ``ir_vss.png`` is the VSS drop map of r15,
 made by ``scripts/ir_map.py``. ``layout_fast.png`` is the final database of the 1 GHz
-grade in r28, drawn the same way.
+grade in r29, drawn the same way.
 
 ``signoff.csv`` holds the main figures of the full sign-off runs, as
 written by ``signoff run signoff/mju.toml --record`` (revision A) and
-``signoff run signoff/mju_b.toml --record`` (revision B), both from r26.
+``signoff run signoff/mju_b.toml --record`` (revision B), both from r26,
+and by ``signoff run signoff/mju_fast.toml --record`` (the 1 GHz grade)
+from r29.
 
 Run r19 reused r18's stages up to detailed routing, and run r21 r19's,
 both by content. Run r22 built every stage from an empty build folder. The
@@ -102,3 +107,7 @@ database with extracted parasitics, before its repairs, in the flow's
 view, where the scan enable is left free so that shift paths take hold
 repair, and its marker count is the detailed router's. Its third row is
 the sign-off command's, read as for r24, with area as cells plus macros.
+The r29 rows are read as r28's. The flow chose the port budgets'
+reference register before any parasitics in r27 and r28, so their setup
+figures before sign-off are against another register than sign-off's
+(run r29's record). r29's are against sign-off's.

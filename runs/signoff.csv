@@ -35,15 +35,16 @@ mju_b,wire_length_um,609636
 mju_fast,bench_pairs_per_cycle,1
 mju_fast,bench_rows_per_cycle,1
 mju_fast,bench_tie_cycles,3
-mju_fast,cell_area_um2,12627.6
+mju_fast,cell_area_um2,12536.7
 mju_fast,core_area_um2,29801.5
 mju_fast,die_area_um2,31324.8
 mju_fast,excepted_endpoints,876
 mju_fast,exceptions,18
-mju_fast,hold_slack_ns,0.006639
+mju_fast,hold_slack_ns,0.008448
 mju_fast,max_delays_ns,1
 mju_fast,period_ns,1
-mju_fast,setup_slack_ns,-0.023921
+mju_fast,power_mw,112.984
+mju_fast,setup_slack_ns,0.011261
 mju_fast,synth_cells,72535
 mju_fast,timed_endpoints,55432
-mju_fast,wire_length_um,639420
+mju_fast,wire_length_um,623960

@@ -22,8 +22,10 @@ kernel stopped B's first ECO for memory while another sign-off run was
 started beside it, so B was built by a second `make signoff` in the same
 build folder, which rebuilt nothing of A (run r26's record).
 Release 1.0.1 is made from that run (see below). The 1 GHz grade,
-`mju_fast`, is a third configuration in progress and is **not signed
-off**.
+`mju_fast`, is a third configuration. Run r29 signed it off at commit
+c294ca8 from the clock tree stage on, but it is **not released**: its
+build from an empty folder and the sign-off of A and B at the same commit
+are still to be run.
 
 ## Targets and results
 
@@ -158,43 +160,47 @@ Runs at another thread count are not expected to repeat.
 The grade (`make CONFIG=mju_fast`, build folder `build/mju_fast/`) runs
 the same RTL at 1 GHz at SS in revision A's die, with revision B's
 reliability limits and its own locked limits (`signoff/mju_fast.limits.toml`).
-It is **not signed off**: run r28 built it from an empty build folder
-(stages to global route at commit 664705a, the rest at c80c00b), and its
-sign-off run failed setup by 23.9 ps and the transition limit. `make
-signoff-fast` builds it and runs its sign-off and own checks.
+Run r29 built it from the clock tree stage on at commit c294ca8 and signed
+it off (`SIGNOFF PASS mju_fast: 28 passed`), with the stages before the
+tree taken from run r28, whose inputs are unchanged. `make signoff-fast`
+builds it and runs its sign-off and own checks. A build from an empty
+build folder at one commit, with revisions A and B signed off at the same
+commit, is still to be run before the grade is released (release 1.1).
 
 Its clock tree gives the cursor's and the tie resolver's 4,373 registers
-a branch of their own with one common clock path. The figures of run r28
-are given in the following table, from the sign-off command on the final
-database unless the row says otherwise.
+a branch of their own with one common clock path, and the free registers
+one stage more than in revision A, so that they arrive with the branch.
+The figures of run r29 are given in the following table, from the sign-off
+command on the final database unless the row says otherwise.
 
-| Figure | Limit | 1 GHz grade (r28, c80c00b) |
+| Figure | Limit | 1 GHz grade (r29, c294ca8) |
 |---|---|---|
-| Setup at SS, 1 GHz, 35 ps uncertainty | >= 0 | -23.9 ps, `pair_tready` to the pair FIFO; 104 endpoints miss |
-| Hold at FF, TT, SS, 10 ps uncertainty | >= 0 | +6.6, +13.7, +28.7 ps |
-| Port registers against the mean arrival | sign-off's clocks check | 44.7 ps (passed) |
-| Maximum transition | 90 ps | 117.9 ps on a clock buffer input; 20 pins over at SS |
-| Cursor registers' spread at SS (`scripts/paths_report.tcl`) | zero skew intended | 49.1 ps extracted, 29.3 ps at global route (A's tree: 77.1 ps at global route, r27) |
-| Insertion delay from the clk pin (target script) | <= 350 ps | 336.2 ps SS, 223.6 ps FF |
-| Clock skew, spread of the clk sinks (target script) | none | 138.7 ps SS, 98.2 ps FF |
-| Hold buffers, SLVT share (target script) | <= 10%, <= 25% | 4.00%, 2.37% |
+| Setup at SS, 1 GHz, 35 ps uncertainty | >= 0 | +11.3 ps, `pair_tready` to the pair FIFO |
+| Setup at TT, FF | >= 0 | +107.7, +156.5 ps |
+| Hold at FF, TT, SS, 10 ps uncertainty | >= 0 | +8.4, +15.6, +29.5 ps |
+| Port registers against the mean arrival | sign-off's clocks check | 39.1 ps |
+| Clock pin slew at TT | <= 60 ps | 45.3 ps |
+| Maximum transition | 90 ps | 85.8 ps at SS, none over |
+| Cursor registers' spread at SS (`scripts/paths_report.tcl`) | zero skew intended | 50.4 ps extracted, 32.5 ps at global route |
+| Insertion delay from the clk pin (target script) | <= 350 ps | 336.5 ps SS, 219.5 ps FF |
+| Clock skew, spread of the clk sinks (target script) | none | 92.8 ps SS, 62.9 ps FF |
+| Hold buffers, SLVT share (target script) | <= 10%, <= 25% | 3.25%, 2.32% |
 | Scan shift, four-state (own checks) | pass | 16 of 16 chains, 425 cycles |
 | Router markers | 0 | 0 |
 | DRC, LVS, equivalence, gate simulation | as for A | passed |
-| Power at SS, `func`, workload at 1 ns (estimate) | none | 113.0 mW (`--only power,ir` run after the fix below) |
-| Static IR drop per rail | <= 2% | 1.10% (6.94 mV), same run |
-| Sign-off | SIGNOFF PASS | FAIL (electrical, slack; power and ir before the fix) |
+| Power at SS, `func`, workload at 1 ns (estimate) | none | 113.0 mW |
+| Static IR drop per rail | <= 2% | 1.10% (6.94 mV) |
+| Cell area, cells placed | none | 12,536.7 um2, 91,963 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (28 passed) |
 
-The setup miss is a port path: the free register tree, which holds the
-pair FIFO's registers, arrives 28 to 52 ps before the cursor and
-normalizer branches, so the mean arrival that the port budgets count from
-lies late. Timed from the register clock pins alone, the worst `clk` path
-is +9.6 ps on the cursor loop. The transition miss is the register root's
-net, which the grade's tree left slower than revision A's. The power
-check needs the testbench run at 1 ns, which the configuration now
-passes; a run of the power and IR checks alone on the same database
-passed with it. Run r28's record gives the stage times, the tree's
-arrivals by branch and the failed checks.
+The worst setup path is a port path, from `pair_tready` into the pair
+FIFO's registers, whose budget counts from the register nearest the mean
+clock arrival. Run r28 missed it by 23.9 ps for two reasons, which r29
+removed. The free registers, which hold the pair FIFO, arrived 28 ps
+before the cursor branch, and the flow chose its port reference before
+any parasitics were loaded, so its repairs timed these paths against
+another register than sign-off's. Run r29's record gives the stage times,
+the tree's arrivals by branch and the before-and-after figures.
 
 ## Repository
 
@@ -258,8 +264,7 @@ reason are recorded in `runs/`. No RTL change has been made since.
 
 ## Open items
 
-No item of revision A or B is on the pending list. The grade's misses are
-listed there as it is not yet built to sign-off. The following are known
+The pending list is empty. The following are known
 limits of the sign-off, as the sign-off command reports them:
 
 - The SRAM macros' timing views are typical only, so every path through a
@@ -278,11 +283,20 @@ limits of the sign-off, as the sign-off command reports them:
   the registers behind clock gates untimed, since their test enable is
   held at 1, which the sign-off command times (run r26).
 - Revisions A and B are signed off at commit 0e6ceeb (run r26). The
-  commits after it change the clock tree and repair stages only where the
-  configuration is the grade, and revision A's clock tree database at
-  commit c80c00b has the same digest as at 0e6ceeb (run r28), but no full
-  `make signoff` of A and B has been run at a later commit yet: the one
-  started at c80c00b was stopped before its route (run r28).
+  commits after it change the clock tree, post-tree, global route and
+  repair stages only where the configuration is the grade, and revision
+  A's clock tree database at commit c80c00b has the same digest as at
+  0e6ceeb (run r28), but no full `make signoff` of A and B has been run at
+  a later commit yet: the one started at c80c00b was stopped before its
+  route (run r28).
+- The grade is signed off by run r29, which reused run r28's stages up to
+  detailed placement. No build of the grade from an empty build folder at
+  commit c294ca8 or later has been run.
+- The grade's repair stage finds hold buffers' wires by placement
+  estimate only, and r28's hold buffers drove up to 114 ps once routed.
+  In r29 the stage's flavor swaps after the reroute brought every pin under
+  90 ps (85.8 ps at SS), but the step does not size or buffer, so a
+  longer route could leave a pin over.
 
 The sign-off command is used as installed. No check of its own is
 replaced by a project script.
