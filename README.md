@@ -31,38 +31,36 @@ are still to be run.
 
 Revision B is the timing ECO on revision A's routed database, with 10 ps of
 hold uncertainty and a 90 ps transition limit. The targets and the
-measured results are given in the following table. Every figure comes
-from run r26 (`make signoff` from an empty build folder at commit
-0e6ceeb), as the sign-off command or the project's target script reports
-it.
+measured results are given in the following table. Every figure of A
+and B comes from run r26 (`make signoff` from an empty build folder at
+commit 0e6ceeb), and every figure of the 1 GHz grade from run r29 (`make
+signoff-fast` at commit c294ca8, section "1 GHz grade"), as the sign-off
+command or the project's target script reports it.
 
-| Target | Limit | Revision A (r26) | Revision B (r26) |
-|---|---|---|---|
-| Setup at SS, 850 MHz, 35 ps uncertainty | >= 0 | +20.5 ps | +21.0 ps |
-| Hold at FF, TT, SS (A 5 ps, B 10 ps uncertainty) | >= 0 | +5.8, +12.5, +26.0 ps | +1.4, +8.7, +22.3 ps |
-| Maximum transition | A 120 ps, B 90 ps | 106.4 ps, none over | 86.6 ps, none over |
-| Insertion delay from the clk pin | <= 350 ps | 329.8 ps SS, 213.0 ps FF | 331.1 ps SS, 213.5 ps FF (A's tree) |
-| Clock skew, spread of the clk sinks | none | 105.0 ps SS, 68.3 ps FF | 105.9 ps SS, 68.6 ps FF |
-| Port registers against the mean arrival | sign-off's clocks check | 40.1 ps | 39.8 ps |
-| Clock pin slew at TT | <= 60 ps | 43.0 ps | 42.2 ps |
-| Rows per cycle, distinct prefixes | >= 1.0 | 1.000 | 1.000 |
-| Pairs per cycle, cross product | >= 1.0 | 1.000 | 1.000 |
-| Cycles for one tie | <= 5 | 3 | 3 |
-| Hold buffers | <= 10% of cell area | 2.38% | 2.92% |
-| SLVT share | <= 25% of cells | 1.33% | 1.99% |
-| Power at SS, `func`, workload (estimate) | none | 96.5 mW | 96.7 mW |
-| Static IR drop per rail | <= 2% | 0.94% (5.93 mV) | 0.94% (5.93 mV) |
-| Die area | <= 31,330 um2 | 31,325 um2 (201.42 x 155.52 um) | same outline |
-| Starting utilization | 54% +/- 1 | 53.99% | same |
-| Insertion delay from the clk pin (target script) | <= 350 ps | 336.2 ps SS, 223.6 ps FF |
-| Clock skew, spread of the clk sinks (target script) | none | 138.7 ps SS, 98.2 ps FF |
-| Hold buffers, SLVT share (target script) | <= 10%, <= 25% | 4.00%, 2.37% |
-| Scan shift, four-state (own checks) | pass | 16 of 16 chains, 425 cycles |
-| Router markers | 0 | 0 | 0 |
-| DRC | no class beyond a stock block's | no marker | no marker |
-| Instances moved by the ECO | <= 3% | n/a | 2 of 85,817 (0.002%); 757 added, 2,117 resized or swapped |
-| Cells | about 50,000 planned | 72,535 at synthesis, 85,060 placed | 85,817 placed |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
+| Target | Limit | Revision A (r26) | Revision B (r26) | 1 GHz grade (r29) |
+|---|---|---|---|---|
+| Setup at SS, 35 ps uncertainty (A, B 850 MHz; grade 1 GHz) | >= 0 | +20.5 ps | +21.0 ps | +11.3 ps |
+| Hold at FF, TT, SS (A 5 ps, B and grade 10 ps uncertainty) | >= 0 | +5.8, +12.5, +26.0 ps | +1.4, +8.7, +22.3 ps | +8.4, +15.6, +29.5 ps |
+| Maximum transition | A 120 ps, B and grade 90 ps | 106.4 ps, none over | 86.6 ps, none over | 85.8 ps, none over |
+| Insertion delay from the clk pin | <= 350 ps | 329.8 ps SS, 213.0 ps FF | 331.1 ps SS, 213.5 ps FF (A's tree) | 336.5 ps SS, 219.5 ps FF |
+| Clock skew, spread of the clk sinks | none | 105.0 ps SS, 68.3 ps FF | 105.9 ps SS, 68.6 ps FF | 92.8 ps SS, 62.9 ps FF |
+| Port registers against the mean arrival | sign-off's clocks check | 40.1 ps | 39.8 ps | 39.1 ps |
+| Clock pin slew at TT | <= 60 ps | 43.0 ps | 42.2 ps | 45.3 ps |
+| Rows per cycle, distinct prefixes | >= 1.0 | 1.000 | 1.000 | 1.000 |
+| Pairs per cycle, cross product | >= 1.0 | 1.000 | 1.000 | 1.000 |
+| Cycles for one tie | <= 5 | 3 | 3 | 3 |
+| Hold buffers | <= 10% of cell area | 2.38% | 2.92% | 3.25% |
+| SLVT share | <= 25% of cells | 1.33% | 1.99% | 2.32% |
+| Scan shift, four-state (own checks) | pass | 16 of 16 chains, 425 cycles | 16 of 16 chains | 16 of 16 chains, 425 cycles |
+| Power at SS, `func`, workload (estimate) | none | 96.5 mW | 96.7 mW | 113.0 mW at 1 ns |
+| Static IR drop per rail | <= 2% | 0.94% (5.93 mV) | 0.94% (5.93 mV) | 1.10% (6.94 mV) |
+| Die area | <= 31,330 um2 | 31,325 um2 (201.42 x 155.52 um) | same outline | same outline |
+| Starting utilization | 54% +/- 1 | 53.99% | same | same |
+| Router markers | 0 | 0 | 0 | 0 |
+| DRC | no class beyond a stock block's | no marker | no marker | no marker |
+| Instances moved by the ECO | <= 3% | n/a | 2 of 85,817 (0.002%); 757 added, 2,117 resized or swapped | n/a |
+| Cells | about 50,000 planned | 72,535 at synthesis, 85,060 placed | 85,817 placed | 72,535 at synthesis, 91,963 placed |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
 
 The first estimate of about 50,000 cells was corrected to the trial
 synthesis at LANES 3 (72,547 cells, run r01), because the cursor's head
