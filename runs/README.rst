@@ -47,6 +47,7 @@ r28   1 GHz grade, sign-off     c80c00b      -23.9  -952  +6.6   0        0     
 r29   1 GHz grade, G4 tree      c294ca8      +6.1   0     +5.0   0        --    19,306 cells   r29_fast_signoff
 r29   1 GHz grade, route        c294ca8      +7.1   --    -13.9  0        0     --             r29_fast_signoff
 r29   1 GHz grade, sign-off     c294ca8      +11.3  0     +8.4   0        0     19,278         r29_fast_signoff
+r30   A and B, to global route  d3698a5      +5.5   0     +5.1   0        --    --             r30_release_ab
 ===== ========================= ============ ====== ===== ====== ======== ===== ============== =====================
 
 Areas of r01 include the 6,609 um2 of macros. The r03 rows ran on the
@@ -110,4 +111,5 @@ the sign-off command's, read as for r24, with area as cells plus macros.
 The r29 rows are read as r28's. The flow chose the port budgets'
 reference register before any parasitics in r27 and r28, so their setup
 figures before sign-off are against another register than sign-off's
-(run r29's record). r29's are against sign-off's.
+(run r29's record). r29's are against sign-off's. The r30 row is revision A's global route
+stage, whose database equals release 1.0.1's (run r30's record).

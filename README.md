@@ -285,8 +285,10 @@ limits of the sign-off, as the sign-off command reports them:
   repair stages only where the configuration is the grade, and revision
   A's clock tree database at commit c80c00b has the same digest as at
   0e6ceeb (run r28), but no full `make signoff` of A and B has been run at
-  a later commit yet: the one started at c80c00b was stopped before its
-  route (run r28).
+  a later commit yet. The one started at c80c00b was stopped before its
+  route (run r28). Run r30, started at commit d3698a5, built revision A's
+  stages to global route with the release's digests and had not ended
+  when its record was written.
 - The grade is signed off by run r29, which reused run r28's stages up to
   detailed placement. No build of the grade from an empty build folder at
   commit c294ca8 or later has been run.
