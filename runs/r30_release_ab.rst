@@ -17,12 +17,12 @@ local CI run shared the machine during the resize stage.
 =========== ========= =========== =========
 Stage       Time (s)  Stage       Time (s)
 =========== ========= =========== =========
-synth       85        place       51
-floorplan   16        resize      790
-taps        17        detail      36
-pdn         16        cts         176
-scan        34        postcts     146
-                      grt         1,086
+synth       85        resize      790
+floorplan   16        detail      36
+taps        17        cts         176
+pdn         16        postcts     146
+scan        34        grt         1,086
+place       51
 =========== ========= =========== =========
 
 The DEF digest of every stage database from the floorplan to global
