@@ -445,13 +445,19 @@ foreach entry [lrange [lsort -real -decreasing -index 0 $over_nets] 0 9] {
 }
 
 # The nets above the limit are the sign-off command's electrical check, so
-# the count is information for revision B and no verdict. A database
+# the count is information and no verdict: for revision A, the band that
+# revision B's 90 ps limit takes; for B and the grade, the nets above it. A database
 # without slews fails, since nothing was measured.
 if {$nets(signal) == 0} {
   verdict slow_nets "not measured" "slews at slow" 0 "no signal net has a slew at slow"
-} else {
+} elseif {$slew_limit > $slew_limit_b} {
   puts [format "slow_nets        %d signal nets of %.0f-%.0f ps and %d above, for revision B" \
     $slow(signal) $slew_limit_b $slew_limit $over(signal)]
+} else {
+  # Revision B's and the grade's own limit is the 90 ps one, so there is
+  # no band below it to count for another revision.
+  puts [format "slow_nets        %d signal nets above %.0f ps, the limit of this configuration" \
+    $over(signal) $slew_limit]
 }
 
 # ----------------------------------------------------------------------------
