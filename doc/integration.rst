@@ -334,5 +334,7 @@ Clock skew, spread of the ``clk`` sinks  92.8 ps             ``scripts/targets.t
 The grade is signed off by run r29 (``SIGNOFF PASS mju_fast``) with
 +11.3 ps of setup and +8.4 ps of hold, and its views in
 ``build/mju_fast/`` come from that run's final database. It is not yet
-released: a build from an empty build folder and the sign-off of
-revisions A and B at the same commit are still to be run. Section 4's clock figures are revision A's alone.
+released: revisions A and B are signed off at commit d3698a5 (run r30),
+and the grade's build from an empty build folder at that commit (run r31)
+has reached global route and is still to be finished. Section 4's clock
+figures are revision A's alone.

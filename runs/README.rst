@@ -48,6 +48,9 @@ r29   1 GHz grade, G4 tree      c294ca8      +6.1   0     +5.0   0        --    
 r29   1 GHz grade, route        c294ca8      +7.1   --    -13.9  0        0     --             r29_fast_signoff
 r29   1 GHz grade, sign-off     c294ca8      +11.3  0     +8.4   0        0     19,278         r29_fast_signoff
 r30   A and B, to global route  d3698a5      +5.5   0     +5.1   0        --    --             r30_release_ab
+r30   A, sign-off               d3698a5      +20.5  0     +5.8   0        0     18,566         r30_release_ab
+r30   B, sign-off               d3698a5      +21.0  0     +1.4   0        0     18,646         r30_release_ab
+r31   1 GHz grade, clean, grt   d3698a5      +6.1   0     +5.0   0        --    19,306 cells   r31_fast_clean
 ===== ========================= ============ ====== ===== ====== ======== ===== ============== =====================
 
 Areas of r01 include the 6,609 um2 of macros. The r03 rows ran on the
@@ -111,5 +114,7 @@ the sign-off command's, read as for r24, with area as cells plus macros.
 The r29 rows are read as r28's. The flow chose the port budgets'
 reference register before any parasitics in r27 and r28, so their setup
 figures before sign-off are against another register than sign-off's
-(run r29's record). r29's are against sign-off's. The r30 row is revision A's global route
-stage, whose database equals release 1.0.1's (run r30's record).
+(run r29's record). r29's are against sign-off's. The first r30 row is revision A's global route
+stage, whose database equals release 1.0.1's (run r30's record); its
+other rows are the sign-off command's, read as for r24. The r31 row is
+the grade's global route stage, whose database equals r29's.

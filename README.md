@@ -21,11 +21,14 @@ A's routed database, and the project's own checks passed for both. The
 kernel stopped B's first ECO for memory while another sign-off run was
 started beside it, so B was built by a second `make signoff` in the same
 build folder, which rebuilt nothing of A (run r26's record).
-Release 1.0.1 is made from that run (see below). The 1 GHz grade,
-`mju_fast`, is a third configuration. Run r29 signed it off at commit
-c294ca8 from the clock tree stage on, but it is **not released**: its
-build from an empty folder and the sign-off of A and B at the same commit
-are still to be run.
+Release 1.0.1 is made from that run (see below). Run r30 built both
+revisions again with `make signoff` from an empty build folder at commit
+d3698a5, which adds the grade, and signed them off with the same figures.
+The 1 GHz grade, `mju_fast`, is a third configuration. Run r29 signed it
+off at commit c294ca8 from the clock tree stage on, but it is **not
+released**: its build from an empty folder at d3698a5 (run r31) has the
+same databases as r29 up to global route, and its detailed route, the
+repair stage and the sign-off are still to be run.
 
 ## Targets and results
 
@@ -33,7 +36,8 @@ Revision B is the timing ECO on revision A's routed database, with 10 ps of
 hold uncertainty and a 90 ps transition limit. The targets and the
 measured results are given in the following table. Every figure of A
 and B comes from run r26 (`make signoff` from an empty build folder at
-commit 0e6ceeb), and every figure of the 1 GHz grade from run r29 (`make
+commit 0e6ceeb), and run r30 (the same at commit d3698a5) gave the same
+figures, and every figure of the 1 GHz grade from run r29 (`make
 signoff-fast` at commit c294ca8, section "1 GHz grade"), as the sign-off
 command or the project's target script reports it.
 
@@ -150,7 +154,11 @@ Two clean builds of one commit at eight threads give the same database at
 every stage from the floorplan to global route, compared by the DEF digest
 of `scripts/stage_digest.tcl` (run r25). The stages after global route were
 compared by their figures only: run r26 and a rebuild of release 1.0 on
-another machine of the same kind agree in every figure that both report.
+another machine of the same kind agree in every figure that both report,
+and so do runs r26 and r30 for A and B. The grade's build from an empty
+build folder (run r31) has the databases of run r29 from the floorplan to
+global route, where r29 had taken its stages to detailed placement from
+run r28.
 Runs at another thread count are not expected to repeat.
 
 ## 1 GHz grade
@@ -161,9 +169,11 @@ reliability limits and its own locked limits (`signoff/mju_fast.limits.toml`).
 Run r29 built it from the clock tree stage on at commit c294ca8 and signed
 it off (`SIGNOFF PASS mju_fast: 28 passed`), with the stages before the
 tree taken from run r28, whose inputs are unchanged. `make signoff-fast`
-builds it and runs its sign-off and own checks. A build from an empty
-build folder at one commit, with revisions A and B signed off at the same
-commit, is still to be run before the grade is released (release 1.1).
+builds it and runs its sign-off and own checks. Revisions A and B are
+signed off at commit d3698a5 by run r30. The grade's build from an empty
+build folder at the same commit (run r31) has reached global route with
+r29's databases, and is still to be finished before the grade is
+released (release 1.1).
 
 Its clock tree gives the cursor's and the tie resolver's 4,373 registers
 a branch of their own with one common clock path, and the free registers
@@ -280,18 +290,18 @@ limits of the sign-off, as the sign-off command reports them:
 - In the shift mode a fresh OpenSTA session with the hand-off SDC leaves
   the registers behind clock gates untimed, since their test enable is
   held at 1, which the sign-off command times (run r26).
-- Revisions A and B are signed off at commit 0e6ceeb (run r26). The
-  commits after it change the clock tree, post-tree, global route and
-  repair stages only where the configuration is the grade, and revision
-  A's clock tree database at commit c80c00b has the same digest as at
-  0e6ceeb (run r28), but no full `make signoff` of A and B has been run at
-  a later commit yet. The one started at c80c00b was stopped before its
-  route (run r28). Run r30, started at commit d3698a5, built revision A's
-  stages to global route with the release's digests and had not ended
-  when its record was written.
 - The grade is signed off by run r29, which reused run r28's stages up to
-  detailed placement. No build of the grade from an empty build folder at
-  commit c294ca8 or later has been run.
+  detailed placement. Its build from an empty build folder at commit
+  d3698a5 (run r31) has r29's databases, by DEF digest, from the
+  floorplan to global route. Its first detailed route was stopped by the
+  kernel for memory while revision A's sign-off ran beside it, and the
+  route, the repair stage and the sign-off are still to be run, so the
+  grade is not released.
+- A detailed route (about 30 GB, 32 GB in B's ECO in run r30) and a
+  sign-off run (about 13 GB at its peak) do not fit beside each other on
+  a machine of 47 GB. `make signoff` runs B's ECO beside A's sign-off
+  command; that pair fitted in run r30 and in run r26's second pass,
+  with no other build running.
 - The grade's repair stage finds hold buffers' wires by placement
   estimate only, and r28's hold buffers drove up to 114 ps once routed.
   In r29 the stage's flavor swaps after the reroute brought every pin under
