@@ -133,6 +133,17 @@ simulation on B's netlist (16 of 16 chains). ``make signoff`` ended::
 after 17,818 s of wall time in the second session (296 min 58 s), most
 of it in the route and repair stages beside run r31.
 
+The release bars were then run on this build in the same clone, the two
+side by side and with local CI beside them::
+
+   signoff run signoff/mju.toml --release --out build/release/mju
+   SIGNOFF PASS mju: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+   signoff run signoff/mju_b.toml --release --out build/release/mju_b
+   SIGNOFF PASS mju_b: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+These are the lines of release 1.0.1's runs in r26.
+
 Verdict
 =======
 
