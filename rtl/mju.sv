@@ -67,6 +67,17 @@ module mju
     .port_close (ring_port_close)
   );
 
+  // The ring reset pin as seen by the core, which waits for the ring domain
+  logic ring_reset_seen;
+
+  mju_reset_sync u_ring_reset_core_sync (
+    .clk        (clk),
+    .reset_n_in (ring_rst_n),
+    .test_mode  (test_mode),
+    .reset      (),
+    .port_close (ring_reset_seen)
+  );
+
   // Scan chains are stitched after synthesis
   assign scan_out = '0;
 
@@ -80,6 +91,7 @@ module mju
   logic                     snapshot_request;
   logic                     snapshot_clear;
   logic                     snapshot_pending;
+  logic                     snapshot_blocked;
   logic [CONFIG_BITS-1:0]   config_set;
   logic                     config_load;
   logic                     join_open;
@@ -87,6 +99,7 @@ module mju
   logic                     join_end;
   logic                     snapshot_take;
   logic                     snapshot_take_clear;
+  logic                     snapshot_wipe;
   logic [SNAPSHOT_BITS-1:0] snapshot_data;
 
   mju_ring_node u_ring_node (
@@ -107,6 +120,7 @@ module mju
     .snapshot_request (snapshot_request),
     .snapshot_clear   (snapshot_clear),
     .snapshot_pending (snapshot_pending),
+    .snapshot_blocked (snapshot_blocked),
     .snapshot_data    (snapshot_data)
   );
 
@@ -119,15 +133,18 @@ module mju
     .snapshot_request    (snapshot_request),
     .snapshot_clear      (snapshot_clear),
     .snapshot_pending    (snapshot_pending),
+    .snapshot_blocked    (snapshot_blocked),
     .clk                 (clk),
     .reset               (core_reset),
+    .ring_reset_seen     (ring_reset_seen),
     .config_set          (config_set),
     .config_load         (config_load),
     .join_open           (join_open),
     .join_start          (join_start),
     .join_end            (join_end),
     .snapshot_take       (snapshot_take),
-    .snapshot_take_clear (snapshot_take_clear)
+    .snapshot_take_clear (snapshot_take_clear),
+    .snapshot_wipe       (snapshot_wipe)
   );
 
   // --------------------------------------------------------------------------
@@ -463,6 +480,7 @@ module mju
     .stall_event       (stall_event),
     .snapshot_take     (snapshot_take),
     .snapshot_clear    (snapshot_take_clear),
+    .snapshot_wipe     (snapshot_wipe),
     .snapshot_data     (snapshot_data)
   );
 

@@ -21,6 +21,7 @@ module mju_counters
 
   input  logic                     snapshot_take,
   input  logic                     snapshot_clear,
+  input  logic                     snapshot_wipe,
   output logic [SNAPSHOT_BITS-1:0] snapshot_data
 );
 
@@ -41,6 +42,7 @@ module mju_counters
   logic       stall;
   logic       take;
   logic       clear;
+  logic       wipe;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -54,6 +56,7 @@ module mju_counters
       stall       <= 1'b0;
       take        <= 1'b0;
       clear       <= 1'b0;
+      wipe        <= 1'b0;
     end else begin
       left_row    <= left_row_accept;
       right_row   <= right_row_accept;
@@ -65,6 +68,7 @@ module mju_counters
       stall       <= stall_event;
       take        <= snapshot_take;
       clear       <= snapshot_take && snapshot_clear;
+      wipe        <= snapshot_wipe;
     end
   end
 
@@ -133,7 +137,7 @@ module mju_counters
   logic        snapshot_enable;
   logic        snapshot_clk;
 
-  assign snapshot_enable = reset || take;
+  assign snapshot_enable = wipe || take;
 
   mju_clock_gate u_snapshot_gate (
     .clk       (clk),
@@ -142,8 +146,10 @@ module mju_counters
     .gated_clk (snapshot_clk)
   );
 
+  // The copy has no reset. The clear that follows a core reset comes from
+  // the configuration handshake, while the ring side blocks its reads.
   always_ff @(posedge snapshot_clk) begin
-    if (reset) begin
+    if (wipe) begin
       snapshot_longest <= 4'd0;
       for (int k = 0; k < COUNTERS; k++) begin
         snapshot_count[k] <= 32'd0;

@@ -24,6 +24,7 @@ module mju_ring_node
   output logic                     snapshot_request,
   output logic                     snapshot_clear,
   input  logic                     snapshot_pending,
+  input  logic                     snapshot_blocked,
   input  logic [SNAPSHOT_BITS-1:0] snapshot_data
 );
 
@@ -171,9 +172,28 @@ module mju_ring_node
   end
 
   // Commit and snapshot requests
-  assign commit_request   = write_strobe && (frame_address == ADDRESS_COMMIT) && first_data[0];
-  assign snapshot_request = write_strobe && (frame_address == ADDRESS_SNAPSHOT) && first_data[0];
-  assign snapshot_clear   = first_data[1];
+  logic commit_write;
+  logic snapshot_write;
+  logic clear_write;
+
+  always_ff @(posedge ring_clk) begin
+    if (ring_reset) begin
+      commit_write   <= 1'b0;
+      snapshot_write <= 1'b0;
+    end else begin
+      commit_write   <= write_strobe && (frame_address == ADDRESS_COMMIT) && first_data[0];
+      snapshot_write <= write_strobe && (frame_address == ADDRESS_SNAPSHOT) && first_data[0];
+    end
+    clear_write <= first_data[1];
+  end
+
+  // A request acts one cycle after its write, in the cycle in which the
+  // frame's data word leaves. Once the port has closed for a ring reset
+  // that word is lost and the master retries the frame, so the request is
+  // dropped.
+  assign commit_request   = commit_write && !ring_port_close;
+  assign snapshot_request = snapshot_write && !ring_port_close;
+  assign snapshot_clear   = clear_write;
 
   // Live configuration
   always_comb begin
@@ -205,7 +225,8 @@ module mju_ring_node
   assign counter_word = frame_address[3:0];
 
   // Counter words come from the core's held snapshot. They read 0 while a
-  // snapshot is pending, since the snapshot may be changing then.
+  // snapshot is pending or a core reset clears the copy, since it may be
+  // changing then.
   always_comb begin
     read_value = 16'd0;
     if (frame_address == ADDRESS_CONTROL) begin
@@ -230,7 +251,7 @@ module mju_ring_node
       end
     end
     if ((page == PAGE_COUNTER) && (counter_word < 4'(COUNTER_WORDS))
-        && !snapshot_pending) begin
+        && !snapshot_blocked) begin
       read_value = snapshot_data[16*counter_word +: 16];
     end
   end

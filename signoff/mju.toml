@@ -51,19 +51,21 @@ reason = "asynchronous reset pins, each into its own three-stage synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_config_cdc.config_request", "u_config_cdc.snapshot_hold",
-          "u_config_cdc.config_ack", "u_config_cdc.reload", "u_config_cdc.snapshot_ack"]
-reason = "request and acknowledge levels of the configuration and snapshot handshakes"
+from   = ["u_config_cdc.config_request", "u_config_cdc.commit_pending",
+          "u_config_cdc.snapshot_hold", "u_config_cdc.wipe_seen",
+          "u_config_cdc.config_ack", "u_config_cdc.reload", "u_config_cdc.snapshot_ack",
+          "u_config_cdc.wipe_request"]
+reason = "request and acknowledge levels of the offer, snapshot and snapshot-clear handshakes, and the commit-pending level"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_config_cdc.config_set", "u_config_cdc.held_clear"]
-reason = "held configuration set and snapshot clear bit, stable while the request is high and sampled by the core only on the load or take that follows the synchronized request"
+reason = "held configuration set and snapshot clear bit, written only while their handshake is idle and sampled by the core only on the load or take that follows the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_counters.snapshot_count", "u_counters.snapshot_longest"]
-reason = "held counter snapshot, read over the ring only while no snapshot is pending, which follows the synchronized acknowledgement"
+reason = "held counter snapshot, changed only by a take or by the clear after a core reset, and read over the ring only while neither can happen, which follows the synchronized acknowledgement and clear request"
 
 # ---------------------------------------------------------------------------
 # Scan, added after synthesis
