@@ -167,9 +167,10 @@ Second review
 
 A second reading of the plan against the requirements raised five more
 cases, numbered on from the first table. Each was given a directed test or
-a timing check and run on the design as it stood. None needed a change to
-the RTL, because the plan's later fixes already covered them. The cases are
-given in the following table.
+a timing check and run on the design as it stood. Case 11 needed a change
+to the reset handshakes of ``mju_config_cdc`` and ``mju_ring_node``, and the
+others none, because the plan's later fixes already covered them. The cases
+are given in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -187,14 +188,19 @@ given in the following table.
        returns it to 0, which the core takes for a commit of the defaults.
        A core reset of four cycles can also hide the reload request from the
        10 ns ring clock.
-     - already handled
-     - Both transfers are four-phase handshakes on levels that idle at 0.
-       A ring reset withdraws an open request and starts nothing, and the
-       core's reload request is a level held until the set has loaded
-       (specification, section 10).
+     - fixed in the RTL
+     - Every transfer is a four-phase handshake on levels that idle at 0,
+       and neither reset changes a level that the other domain samples. A
+       core reset leaves the core's acknowledgements as they are and raises
+       the reload request, held until a set has loaded. The reload is an
+       offer of the committed set like a commit's, but never sets the
+       commit's pending bit. A ring reset withdraws an offer only after it
+       has been high for a ring cycle, and the core takes nothing from the
+       ring domain while ``ring_rst_n`` is low and for 63 core cycles after
+       it rises (specification, section 10).
      - ``test=hazards`` (ring resets of 2 and 60 cycles after one and two
-       commits, core resets of 2 and 4 cycles at eight ring phases). The
-       ports reopened in 22 to 32 cycles with the committed set.
+       commits, core resets of 2 and 4 cycles at eight ring phases), and
+       the reset cases of ``test=core_reset`` and ``test=ring_reset``.
    * - 12
      - Output budgets leave out the clock insertion delay.
      - The 590 ps output delay counted from the edge at the ``clk`` pin
@@ -239,3 +245,83 @@ given in the following table.
        a gap and is not answered.
      - ``test=hazards`` (command, 1 to 6 idle cycles, lone data word; a
        second command in between; resets of the node in mid-frame)
+
+Review of the reset handshakes
+==============================
+
+The repair of case 11 changes the handshakes of ``mju_config_cdc`` (the
+offer of the held set, the reload, the snapshot and its clear), so the
+plan's description of them was reviewed again, by a reviewer who had only
+the requirements and the plan. The review came after the RTL change had
+been written and before its layout was signed off. Every
+finding was a rule or figure that the plan's text left wrong or open, and
+each was corrected in the documents. None needed a change to the RTL. The
+findings are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 14 30 8 26 18
+
+   * - No.
+     - Case
+     - Failing case claimed
+     - Severity
+     - Fix
+     - Covered by
+   * - 16
+     - A COMMIT during a core reset loads only after the first join.
+     - The reload offer is open with the old set while a COMMIT is taken.
+       The plan named no level by which the core learns of it, so the core
+       opens on the old set.
+     - serious
+     - The plan now names the commit-pending level that crosses to the
+       core, which keeps the row ports closed after a core reset until
+       such a commit has loaded (specification, section 8).
+     - ``test=core_reset`` (COMMIT during a reset of 500 cycles, joins on
+       the new set)
+   * - 17
+     - A ring reset keeps its request levels but resets what they guard.
+     - The plan said that neither reset shortens a level, so a snapshot
+       request would outlive the ring reset and be copied while reads are
+       open again.
+     - serious
+     - The plan now says that a ring reset withdraws the ring side's
+       requests and that the core takes nothing from the ring side while
+       ``ring_rst_n`` is low and for 63 core cycles after, so a withdrawn
+       request is dropped (specification, section 8).
+     - ``test=ring_reset`` (frames in ring cycle r+2 and a lost SNAPSHOT
+       retried after the reset)
+   * - 18
+     - The reload time holds only without an open handshake.
+     - A core reset just after a load, or a COMMIT during the reload, adds a
+       round trip to the 25 to 60 core cycles given.
+     - minor
+     - The figure is given with its conditions, and the added round trip
+       (interface, section 5).
+     - ``test=core_reset`` (second reset after the ports open, reset after
+       a commit loads)
+   * - 19
+     - A COMMIT just before a join ends may load one join later.
+     - The offer reaches the core after the next join has opened, against
+       "before the next join opens".
+     - minor
+     - The window in which the order is free, 2 ring cycles before the
+       join ends, is given (interface, section 9).
+     - ``test=ring`` (commit during a join)
+   * - 20
+     - The halves of a counter can straddle a core reset.
+     - The low half is read from the old snapshot and the high half after
+       the clear, as 0.
+     - minor
+     - The exception is stated (interface, section 9). No status bit was
+       added, since the change adds no feature.
+     - ``test=core_reset`` (counter reads during a core reset)
+   * - 21
+     - The power-up rule has no margin.
+     - With ``ring_rst_n`` falling at the instant ``rst_n`` rises, the core's
+       wait may start only in cycle r+2.
+     - minor
+     - The rule asks for ``ring_rst_n`` to fall at least one core cycle
+       before ``rst_n`` rises (interface, section 5).
+     - ``test=core_reset`` and ``test=ring_reset`` (power-up in both
+       orders)

@@ -224,23 +224,32 @@ a             Unchanged. A beat can still be           Unchanged.
               transferred at the end of cycle a.
 a+1 to r+1    ``left_tready``, ``right_tready`` and    ``ring_out_valid`` is 0 and input words
               ``pair_tvalid`` are low.                 are not taken.
-r+2           All three stay low, and the core         The word on the input is taken, and a
-              requests the last committed set.         command word here is answered normally.
+r+2           All three stay low. The core's reload    The word on the input is taken, and a
+              request is served from here on.          command word here is answered normally.
 ============= ======================================== ========================================
 
 A core reset alone aborts the current join without an end beat. Rows
 transferred up to cycle a are discarded, a pair not transferred by the end
 of cycle a is withdrawn, and the counters and their snapshot are cleared.
-The ring node answers frames throughout. The committed set is loaded about
-20 to 30 core cycles after the reset ends, and the row ports then open if
-its enable is 1.
+The ring node answers frames throughout, and a COMMIT or SNAPSHOT written
+during the reset is taken. The core reloads the last committed set in a
+round trip to the ring domain, and the row ports open 25 to 60 core cycles
+after cycle r+2 (about 3 to 7 ring cycles at the functional clocks) if its
+enable is 1, and one round trip later where a handshake was open at the
+reset or a COMMIT was taken meanwhile (Nueces-MJU interface, section 5).
 
-A ring reset alone returns the live registers and the held set to their
-defaults (enable 0) and clears the commit and snapshot pending bits. Frames
-in flight through the node are lost and are retried by the ring master.
-The core keeps its shadow set and counters and goes on with its joins, and
-the configuration must be written and committed again. With both resets
-together the row ports stay closed until a commit with enable 1.
+A ring reset alone returns the live registers to their defaults, leaves
+nothing committed (a reload then loads enable 0) and clears the commit and
+snapshot pending bits. Frames in flight through the node are lost and are
+retried by the ring master, and a COMMIT or SNAPSHOT in a lost frame has no
+effect. The core keeps its shadow set and counters and goes on with its
+joins, and the configuration must be written and committed again. The core
+takes nothing from the ring domain while ``ring_rst_n`` is low and for 63
+core cycles after it rises.
+
+At power-up both pins must be pulsed, and ``ring_rst_n`` must fall at least
+one core cycle before ``rst_n`` rises. The row ports then stay closed until a commit with
+enable 1, from any power-up state.
 
 ===================
 8 Revisions A and B

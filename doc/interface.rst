@@ -399,16 +399,30 @@ The behavior at the core ports is given in the following table.
      - All three stay low.
    * - r+2
      - all stages clear, reset ends
-     - All three stay low. The core requests the last committed set.
-   * - After the load
+     - All three stay low. The core's request for the last committed set,
+       raised in cycle a+2, is served from here on.
+   * - After the reload
      - none
      - The row ports open if the enable of the set is 1. ``pair_tvalid``
        rises with the first pair of the new join.
 
 A row beat transferred in cycle a or earlier belongs to the aborted join
 and is discarded. A pair beat not transferred by the end of cycle a is
-withdrawn, and the aborted join sends no end beat. The load after the
-reset takes about 20 to 30 core cycles while the ring domain runs.
+withdrawn, and the aborted join sends no end beat.
+
+The reload is a round trip to the ring domain. The ring side copies the
+last committed set (or the defaults, if nothing was committed since the
+last ring reset) and offers it, the core loads it and acknowledges, and
+the ring side ends the offer. The row ports open once the offer has ended
+and no commit is pending, so every COMMIT taken before the ring side has
+ended the offer is loaded before they open. With the ring domain running
+at the functional clocks, ``left_tready`` and ``right_tready`` rise 25 to 60
+core cycles after cycle r+2 (about 3 to 7 ring cycles) when no handshake
+was open at the reset and no COMMIT is taken meanwhile, the shorter times
+after a reset long enough for the offer to be made while the core is
+still in reset. A handshake still open at the reset, or a COMMIT taken
+during the reset or the reload, adds one more round trip of at most 7 ring
+cycles, so the ports open at most 120 core cycles after r+2.
 
 The behavior at the ring ports is given in the following table, in ring
 cycles.
@@ -431,7 +445,21 @@ cycles.
    * - r+2
      - reset ends
      - The word on the input is taken, and a command word that arrives here
-       starts a frame that is answered normally.
+       starts a frame that is answered normally. STATUS reads 0x0000, and
+       COMMIT and SNAPSHOT are taken.
+
+A frame that is not complete at the ring master has no effect beyond the
+register writes that the reset undoes, so a COMMIT or SNAPSHOT whose data
+word was taken in cycle a-1 or a is not taken, and the master's retry acts
+once.
+
+The core waits for the ring domain. While ``ring_rst_n`` is low and for 63
+core cycles after it rises, the core takes no offer and no snapshot
+request from the ring side, because the ring side keeps its power-up values
+until its own reset has acted. At power-up both pins must be pulsed, and
+``ring_rst_n`` must fall at least one core cycle before ``rst_n`` rises. The core then loads
+the defaults (enable 0) from any power-up state, and the row ports stay
+closed until a COMMIT with enable 1.
 
 ===============
 6 Register ring
@@ -574,8 +602,11 @@ The register map is given in the following table.
 CONTROL, COLUMNS, COLUMN_i and OFFSET_i are the live registers. They take
 effect only through COMMIT and are loaded at the next join boundary
 (Nueces-MJU specification, section 6). A COMMIT write while STATUS[0] is
-set is ignored. A SNAPSHOT write while STATUS[1] is set is ignored. STATUS
-bits clear a few ring cycles after the core has acted on the request.
+set is ignored. A SNAPSHOT write while STATUS[1] is set is ignored.
+STATUS[0] is set from the COMMIT write until the core has loaded that
+commit, and clears at most 3 ring cycles after the load. STATUS[1] is set
+from the SNAPSHOT write until the copy, and clears at most 3 ring cycles
+after it. The reload after a core reset never sets STATUS[0].
 
 The type codes of COLUMN_i are given in the following table. Other codes
 give an undefined result.
@@ -634,7 +665,7 @@ snapshot. They are given in the following table.
    * - 4
      - 0x028, 0x029
      - Dropped rows
-     - Right rows beyond 512 in a group
+     - Right rows beyond 512 in a group that a left row matches
    * - 5
      - 0x02A, 0x02B
      - Order errors
@@ -646,15 +677,56 @@ snapshot. They are given in the following table.
 
 The counters are 32 bits and wrap at 2^32. LONGEST_TIE holds the largest
 tie seen, counted from the cycle the cursor sees equal prefixes to the cycle
-it acts, both included. A core reset clears the counters and the snapshot.
-A ring reset leaves both.
+of the tie resolver's answer, both included. A wait for a free run-buffer
+group or for the emitter after the answer is not counted.
+
+A core reset clears the counters at once, and the snapshot after a
+handshake with the ring side, which first blocks the snapshot reads. From
+cycle a of the core reset a counter read returns the snapshot from before
+the reset until at most 4 ring cycles after the core's cycle a+2, and 0 from
+then until the next SNAPSHOT has been taken. A read never returns a mix of
+the two. A ring reset leaves the counters and the snapshot.
 
 A SNAPSHOT write copies all counters and LONGEST_TIE into the snapshot in
 one core cycle, and with bit 1 set also clears them in that cycle. STATUS[1]
 is set from the write until the copy has been acknowledged. The snapshot
 then stays unchanged until the next snapshot, so the low and high halves of
 a counter always come from the same copy. A read of a snapshot register
-while STATUS[1] is set returns undefined data.
+while STATUS[1] is set returns 0.
+
+A snapshot holds the live counters as they stand in the core cycle of the
+copy. The cycle from which a live counter includes an event of cycle t is
+given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 26 34
+
+   * - Event in cycle t
+     - Counter
+     - Included from cycle
+   * - Row accepted at a row port
+     - Rows left, rows right
+     - t+3
+   * - Pair transferred at the pair port
+     - Pairs
+     - t+3
+   * - Stall cycle
+     - Stall cycles
+     - t+3
+   * - Row accepted and written with ``order_error``
+     - Order errors
+     - t+8, or t+10 for a key of more than three columns
+   * - Answer of the tie resolver
+     - Ties, LONGEST_TIE
+     - t+3
+   * - Row dropped by the cursor
+     - Dropped rows
+     - t+3
+
+A tie or a dropped row has no fixed delay from the row ports, because the
+cursor waits for the rows of both sides, for a free run-buffer group and for
+the emitter.
 
 =====================
 9 Concurrent requests
@@ -691,8 +763,10 @@ in the following table. Cycles are core cycles unless stated.
      - The write changes the live register only. The core keeps its shadow
        set until a commit is loaded at a join boundary.
    * - Commit during a join
-     - The held set is taken at the COMMIT write and loaded after the join
-       ends, before the next join opens.
+     - The set is taken at the COMMIT write and loaded after the join ends,
+       before the next join opens. For a COMMIT whose frame comes back in the
+       last 2 ring cycles before the join ends the order is free: it is
+       loaded before the next join or after it.
    * - Commit while a commit is pending
      - Ignored. The frame is still answered.
    * - Snapshot while a snapshot is pending
@@ -704,16 +778,25 @@ in the following table. Cycles are core cycles unless stated.
        added to the live counter. With clear, the live counter restarts
        with that event counted, and LONGEST_TIE restarts with that tie.
    * - Reads of the low and high half of a counter
-     - Both come from the same snapshot, in either order.
+     - Both come from the same snapshot, in either order, unless a SNAPSHOT
+       or a core reset comes between them. Across a core reset one half can
+       be from the old snapshot and the other 0.
    * - Ring frame arriving during a ring reset
      - Lost and not forwarded. A frame whose command word arrived before
        the reset ended is not answered. Its data word, if it arrives after
        the end, is forwarded unchanged.
    * - Ring frame in the first ring cycle after a ring reset ends
-     - Answered normally.
+     - Answered normally. STATUS reads 0x0000, the counter registers return
+       the kept snapshot, and a COMMIT or SNAPSHOT is taken.
+   * - COMMIT or SNAPSHOT whose data word is taken in ring cycle a-1 or a
+     - Not taken. The frame does not come back whole, and the master's retry
+       acts once.
    * - Commit or snapshot pending when a ring reset asserts
      - The pending bit clears. The request is completed or dropped, and a
        commit is not loaded in part.
+   * - Ring reset during the reload after a core reset
+     - The core loads the set offered before the ring reset, or else the
+       defaults after it, since the ring reset leaves nothing committed.
    * - Row offered in the cycle the core reset asserts
      - ``tready`` falls from the synchronizer's second stage (cycle a+1 of
        section 5). A beat accepted before that belongs to the aborted join
@@ -724,11 +807,29 @@ in the following table. Cycles are core cycles unless stated.
    * - Pair offered when the core reset asserts
      - Withdrawn from cycle a+1. The aborted join has no end beat.
    * - Commit pending when the core reset asserts
-     - The reload after the reset loads the held set of that commit, and
-       STATUS[0] then clears.
-   * - Snapshot pending when the core reset asserts
-     - STATUS[1] clears after the reset. The snapshot contents are
-       undefined until the next snapshot.
+     - The set of that commit is loaded after the reset, before the row
+       ports open, and STATUS[0] clears at most 3 ring cycles after the
+       load.
+   * - COMMIT written during a core reset
+     - Taken, as at any time when STATUS[0] is clear. The reload after the
+       reset loads it.
+   * - COMMIT written during the reload after a core reset
+     - Taken. It is loaded before the row ports open if the ring side takes
+       it before it has ended the reload's offer (section 5), and otherwise
+       at the end of the first join.
+   * - Core reset during the reload or during the load of a commit
+     - The handshake in progress completes. An offer that the core has not
+       yet loaded is loaded after the reset, and otherwise the core reloads
+       in a round trip of its own. STATUS is not affected by the reload.
+   * - Snapshot pending when the core reset asserts, or SNAPSHOT written
+       during a core reset
+     - The copy is taken after the reset, once the snapshot has been
+       cleared, and holds the counts from the end of the reset. STATUS[1]
+       clears at most 3 ring cycles after the copy.
+   * - Counter read during a core reset
+     - Returns the snapshot from before the reset or 0 (section 8), never a
+       mix of the two.
    * - Core reset and ring reset together
-     - The core waits for the ring domain, loads the defaults (enable 0)
-       and keeps the row ports closed until a commit with enable 1.
+     - The core waits for the ring domain (section 5), loads the defaults
+       (enable 0) and keeps the row ports closed until a commit with enable
+       1.

@@ -103,8 +103,9 @@ the other side that is null in the same columns. Nulls still take part in
 the sort order through their marker byte (section 4).
 
 A group of right rows with equal keys holds at most 512 rows. Rows 513 and
-later of a group are dropped and counted in the dropped-rows counter, and
-each matching left row is paired with the first 512 rows only. The join
+later of a group that a left row matches are dropped and counted in the
+dropped-rows counter, and each matching left row is paired with the first
+512 rows only. The join
 then continues normally. A nonzero dropped-rows count is the overflow
 status. There is no separate status bit.
 
@@ -284,7 +285,9 @@ zeros, and a prefix tie between them is a full match.
 The configuration must stay within the following rules, or the result is
 undefined. The column count is 1 to 6. Each type has a width from the
 table above. The widths add up to at most 40. Each column's offset plus
-its width is at most 40 on both sides.
+its width is at most 40 on both sides. The type, width and offset rules
+bind columns 0 to count-1, and COLUMN_i and OFFSET_i of the other columns
+are ignored.
 
 ====================================
 5 Stream framing and join boundaries
@@ -323,14 +326,17 @@ column, its type, width, direction, null order and the key-area offset on
 each side. It is written into live registers in the ring domain. The live
 registers have no effect on the core until they are committed.
 
-A write of 1 to COMMIT copies the live registers into a held set and raises
-a request to the core. The held set stays unchanged while the request is
-open, to avoid a load of a set half written. The core takes the held
-set at the next join boundary and loads it into the shadow registers of
-both normalizers in one cycle. A status bit shows the commit as pending
-from the COMMIT write until a few ring cycles after the load. A COMMIT
-write while a commit is pending is ignored. Register addresses and fields
-are given in Nueces-MJU interface, section 7.
+A write of 1 to COMMIT copies the live registers into the committed set
+and marks the commit as pending. The ring side then copies the committed
+set into a held set and offers it to the core. The held set stays
+unchanged while the offer is open, to avoid a load of a set half written.
+The core takes the held set at the next join boundary and loads it into
+the shadow registers of both normalizers in one cycle. A status bit shows
+the commit as pending from the COMMIT write until at most 3 ring cycles
+after the load. A COMMIT write while a commit is pending is ignored, and
+any other COMMIT is taken, also during a core reset and the reload after
+it. Register addresses and fields are given in Nueces-MJU interface,
+section 7.
 
 A join runs from start to end on one shadow set. Writes to the live
 registers during a join, and a commit during a join, change nothing until
@@ -338,10 +344,12 @@ that join has ended. The set is loaded in CLOSED before the next join
 opens. With the enable at 1 and no commit pending, joins follow each other
 on the same shadow set.
 
-After a core reset the core requests the held set, which is the last
-commit taken, and loads it before any row port opens. After a ring reset
-the held set returns to the register defaults (enable 0) until the next
-commit.
+After a core reset the core requests a reload, and the ring side offers
+the last commit taken. The core loads it, and the row ports open only once
+the offer has ended and no commit is pending, so a commit taken during the
+reset or the reload is loaded first. The reload never shows as a pending
+commit. After a ring reset the reload offers the register defaults (enable
+0) until the next commit.
 
 ============
 7 Throughput
@@ -368,7 +376,11 @@ of the testbench (``test=workload``) prints each figure as a line
        interleave, both
        ``tvalid`` are held high, ``pair_tready`` is high, and the window
        starts after both ``tready`` have first fallen. Both staging buffers
-       are then full, and the ports accept what the cursor retires.
+       are then full, and the ports accept what the cursor retires. The
+       figure is the long-run rate. When the keys of the two sides
+       alternate, the ports accept 10 rows in every 10 cycles in bursts
+       (none in four cycles, one in two, two in four), and a window can
+       hold up to 4 rows fewer than its cycles (16,380 in 16,384).
    * - ``pairs_per_cycle``
      - at least 1.0
      - 1.0
@@ -384,8 +396,9 @@ of the testbench (``test=workload``) prints each figure as a line
        advance.
 
 A tie is counted from the cycle in which the cursor sees equal prefixes to
-the cycle in which it acts on the result, both included. A row of c
-columns enters in ceil(c/``LANES``) cycles. A key wider than ``LANES``
+the cycle of the tie resolver's answer, both included. A wait for a free
+run-buffer group or for the emitter after the answer is not counted. A row
+of c columns enters in ceil(c/``LANES``) cycles. A key wider than ``LANES``
 columns therefore lowers the row rate of its side.
 
 =====================
@@ -599,12 +612,23 @@ Ring node and configuration crossing
 ``mju_ring_node`` runs on ``ring_clk``. It forwards the ring words, answers
 frames addressed to its ``ring_id``, and holds the live registers behind a
 clock gate enabled on writes. ``mju_config_cdc`` holds the committed set
-and carries three handshakes between the domains: commit (ring to core),
-reload after a core reset (core to ring and back) and snapshot (ring to
-core and back). Each uses a request and an acknowledge level through a
-two-stage ``mju_sync``. The held set and the snapshot registers are not
-synchronized. They stay stable while their request is open and are sampled
-only after the synchronized request has arrived.
+and carries four-phase handshakes between the domains: the offer of the
+held set (ring to core and back), which answers both a commit and the
+core's reload request after a core reset, the snapshot request (ring to
+core and back), and the clear of the snapshot after a core reset (core to
+ring and back). Each uses a request and an acknowledge level through a
+two-stage ``mju_sync``. A commit-pending level also crosses to the core,
+which keeps the row ports closed after a core reset until a commit taken
+meanwhile has loaded, and ``ring_rst_n`` enters the core through a
+three-stage synchronizer of its own, from which the core ignores the ring
+side's levels until 63 core cycles after the pin has risen. A core reset
+changes no level that the ring side samples. A ring reset withdraws the
+ring side's requests after they have been high for at least one ring
+cycle, and a request that the core has not taken by then is dropped. The
+held set, the clear bit and the snapshot registers are not synchronized. The held set and the clear bit are written only while their
+handshake is idle and are sampled only after the synchronized request has
+arrived. The snapshot registers change only while the ring side blocks
+their reads, during a snapshot and during the clear.
 
 ==========
 9 Memories
@@ -683,19 +707,24 @@ A core reset alone has the following effects:
 
 * The current join is aborted. It gets no end beat, and the pairs and rows
   it held are discarded.
-* Staging, run buffer and pair FIFO are emptied, and the counters and
-  their snapshot are cleared.
+* Staging, run buffer and pair FIFO are emptied, and the counters are
+  cleared. The snapshot is cleared once the ring side has blocked its
+  reads, so a counter read returns either the snapshot from before the
+  reset or 0.
 * ``left_tready``, ``right_tready`` and ``pair_tvalid`` are held low.
 * After the reset, the core requests the last committed set from the ring
-  domain and loads it. The row ports stay closed until it has loaded, and
-  open only if its enable is 1.
+  domain and loads it. The row ports stay closed until it has loaded and
+  the ring side has ended its offer, and open only if its enable is 1.
 * The ring node and its registers are not affected, and ring frames are
-  answered throughout.
+  answered throughout. A COMMIT or SNAPSHOT during the reset is taken and
+  acted on after it. A handshake that was open when the reset asserted
+  completes, since the reset changes no level that the ring side samples.
 
 A ring reset alone has the following effects:
 
-* The live registers return to their defaults, and the held set with them.
-  The commit and snapshot pending bits are cleared.
+* The live registers return to their defaults, and nothing is committed,
+  so a later reload offers the defaults. The commit and snapshot pending
+  bits are cleared.
 * From the synchronizer's second stage to the end of the reset the node
   accepts and forwards nothing. Frames in flight through the node are lost,
   and the ring master retries unanswered frames.
@@ -703,9 +732,19 @@ A ring reset alone has the following effects:
   with further joins on the same set until the next commit. The counters
   and their snapshot are kept.
 
-A commit or snapshot that is pending when the ring reset asserts may be
-completed or dropped, and a commit is not loaded in part. After a ring reset
-the configuration must be written and committed again.
+A commit or snapshot is pending from the cycle after its frame has come
+back whole. One whose data word was taken in the cycle at which the
+synchronizer takes the low level, or in the cycle before, does not come
+back whole and is not taken. A commit or snapshot that is pending when the
+ring reset asserts may be completed or dropped, and a commit is not loaded
+in part. After a ring reset the configuration must be written and committed
+again.
+
+The ring side keeps its power-up values until its reset has acted, so the
+core takes nothing from it while ``ring_rst_n`` is low and for 63 core
+cycles after it rises. At power-up both resets must be pulsed, with
+``ring_rst_n`` falling at least one core cycle before ``rst_n`` rises. The core then loads the
+defaults and keeps the row ports closed until a commit with enable 1.
 
 =========================
 11 Clocks, modes and scan

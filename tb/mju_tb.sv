@@ -158,6 +158,8 @@ module mju_tb;
   // Clocks and edge counts
   // ==========================================================================
 
+  localparam realtime RING_PERIOD = 10ns;
+
   real         period_ns  = 1.176;
   longint      cycle      = 0;
   longint      ring_edges = 0;
@@ -1600,6 +1602,74 @@ module mju_tb;
     // Start-up
     // ========================================================================
 
+    // Runs that start with both reset pins high and pulse them: 1 ring
+    // first, then core, both at their shortest; 2 core first, with
+    // ring_rst_n falling before rst_n rises; 3 and 4 ring pulses of 5 and 6
+    // cycles, each with a core pulse of 6 cycles falling just after the
+    // ring's edge a+2, the second one ring cycle later at another phase of
+    // clk. A core pulse of 6 cycles ends while the core still sees the ring
+    // side's levels from before its reset.
+    int power_up = 0;
+
+    function automatic int power_up_order(string name);
+      case (name)
+        "ring_reset": return 1;
+        "core_reset": return 2;
+        "ring":       return 3;
+        "hazards":    return 4;
+        default:      return 0;
+      endcase
+    endfunction
+
+    task automatic power_up_pulses();
+      realtime ring_fall;
+      repeat ((power_up == 4) ? 2 : 1) @(posedge ring_clk);
+      ring_fall = $realtime + RING_PERIOD / 2;
+      case (power_up)
+        1: begin
+          ring_reset_left = 2;
+          core_pulse(2, ring_fall + core_cycles(1));
+        end
+        2: begin
+          ring_reset_left = 2;
+          core_pulse(2, ring_fall - core_cycles(1.5));
+        end
+        default: begin
+          ring_reset_left = (power_up == 3) ? 5 : 6;
+          core_pulse(6, ring_fall + 2.5 * RING_PERIOD);
+        end
+      endcase
+
+      // Monitors from cycle a+1 of the core pulse and after the ring pulse
+      while (!core_reset_seen[1]) begin
+        @(negedge clk);
+      end
+      core_monitor_on = 1'b1;
+      fork
+        watch_power_up();
+      join_none
+      while (ring_reset_left != 0) begin
+        @(negedge ring_clk);
+      end
+      repeat (2) @(negedge ring_clk);
+      ring_monitor_on = 1'b1;
+      wait_cycles(40);
+    endtask
+
+    task automatic watch_power_up();
+      forever begin
+        @(negedge clk);
+        if (committed.enable) begin
+          return;
+        end
+        if (left_tready !== 1'b0 || right_tready !== 1'b0 || pair_tvalid !== 1'b0) begin
+          error($sformatf("power-up: left_tready %b, right_tready %b, pair_tvalid %b before a COMMIT with enable 1",
+                          left_tready, right_tready, pair_tvalid));
+          return;
+        end
+      end
+    endtask
+
     task automatic bench_start();
       model_reset();
       for (int i = 0; i < 64; i++) begin
@@ -1622,8 +1692,16 @@ module mju_tb;
       end
       clear_baseline();
       committed = '0;
+      if (power_up != 0) begin
+        core_reset_n    = 1'b1;
+        ring_reset_left = 0;
+      end
 
       pins_live = 1'b1;
+      if (power_up != 0) begin
+        power_up_pulses();
+        return;
+      end
 
       // Both resets from time zero; the ring reset ends first
       wait_cycles(4);
@@ -2177,7 +2255,8 @@ module mju_tb;
     // asserts and in the first cycle the core can accept again, with the
     // ring answering throughout and the last committed set reloaded rather
     // than the live registers (design review, finding 7). The shortest reset
-    // the interface allows, while the cursor drains one side.
+    // the interface allows, while the cursor drains one side. The run starts
+    // with the core-first power-up pulses and ends with commit_resets.
     // ========================================================================
 
     task automatic test_core_reset();
@@ -2309,6 +2388,8 @@ module mju_tb;
       core_reset(40, 1'b1);
       queue_pool_join(second, 60, 60, 5);
       check_counters("core reset, after a second commit", 1'b0);
+
+      test_commit_resets();
     endtask
 
     // ========================================================================
@@ -2317,7 +2398,8 @@ module mju_tb;
     // lost and retried, registers back to defaults, and data words arriving
     // as the reset ends taken as lone words, never as commands
     // (design review, finding 6). A core reset afterwards reloads the
-    // defaults.
+    // defaults. The run starts with the ring-first power-up pulses and ends
+    // with ring_edges.
     // ========================================================================
 
     task automatic lone_word_burst(int reset_cycles, int shift);
@@ -2403,6 +2485,8 @@ module mju_tb;
       write_config(next, 1'b1);
       commit_config(1'b0);
       check_counters("ring reset, then core reset", 1'b0);
+
+      test_ring_edges();
     endtask
 
     // ========================================================================
@@ -2410,7 +2494,9 @@ module mju_tb;
     // Ring protocol: other unit numbers, answered frames, lone data and
     // command words, unmapped addresses, read-only registers, counters read
     // while counting, COMMIT while pending (design review, finding 4) and
-    // framing of lone words (design review, finding 6).
+    // framing of lone words (design review, finding 6). The run starts with
+    // power-up pulses of 5 ring and 6 core cycles and ends with
+    // snapshot_resets.
     // ========================================================================
 
     task automatic test_ring();
@@ -2628,6 +2714,8 @@ module mju_tb;
       queue_pool_join(third, 40, 40, 5);
       check_counters("ring, commit while pending", 1'b0);
       ring_read(REG_STATUS, again);
+
+      test_snapshot_resets();
     endtask
 
     // ========================================================================
@@ -3442,8 +3530,1013 @@ module mju_tb;
     endtask
 
     // ========================================================================
+    // Timed frames and pulses for the reset handshakes
+    // ========================================================================
+
+    function automatic realtime core_cycles(real count);
+      return count * period_ns * 1ns;
+    endfunction
+
+    // rst_n low for `cycles` clk cycles from the first clk falling edge at or
+    // after not_before. Cycle a starts one clk period after pulse_start.
+    realtime pulse_start  = 0;
+    int      pulse_cycles = 0;
+
+    task automatic core_pulse(int cycles, realtime not_before);
+      do begin
+        @(posedge clk);
+      end while ($realtime + core_cycles(0.5) < not_before);
+      pulse_start      = $realtime;
+      pulse_cycles     = cycles;
+      core_reset_pulse = cycles;
+    endtask
+
+    function automatic realtime pulse_fall();
+      return pulse_start + core_cycles(0.5);
+    endfunction
+
+    function automatic realtime pulse_a2();
+      return pulse_start + core_cycles(3);
+    endfunction
+
+    function automatic realtime pulse_r2();
+      return pulse_start + core_cycles(pulse_cycles + 3);
+    endfunction
+
+    function automatic real cycles_after(realtime from, realtime moment);
+      return (moment - from) / core_cycles(1);
+    endfunction
+
+    // Frames sent from a ring_clk rising edge with nothing queued: the
+    // command word of the n-th frame is taken 10 + 20n ns later, and a read
+    // returns the registers as they stand 20 + 20n ns after the edge.
+    task automatic ring_align();
+      while (ring_tx_q.size() != 0) begin
+        @(posedge ring_clk);
+      end
+      @(posedge ring_clk);
+    endtask
+
+    task automatic frame_send(input bit write, input logic [10:0] address, input logic [15:0] data, output int tag);
+      tag = new_tag();
+      ring_send(with_tag(command_word(write, 1'b0, unit_request, address), tag));
+      ring_send(with_tag(data_word(data), tag));
+    endtask
+
+    // Result of a frame from frame_send, and the ring_clk rising edge at
+    // which the master took its data word back
+    task automatic frame_wait(input int tag, input string label, output logic [15:0] value, output realtime back);
+      while (!ring_done.exists(tag)) begin
+        @(posedge ring_clk);
+      end
+      back  = $realtime;
+      value = ring_result[tag];
+      if (!ring_answered[tag]) begin
+        error($sformatf("%s: frame not answered", label));
+      end
+      ring_done.delete(tag);
+      ring_answered.delete(tag);
+      ring_result.delete(tag);
+    endtask
+
+    // STATUS every `spacing` ring cycles, with the time the node sampled it,
+    // after the polls kept so far if append is set
+    logic [15:0] poll_value [$];
+    realtime     poll_time [$];
+
+    task automatic poll_status(string label, int count, int spacing, bit append);
+      logic [15:0] value;
+      realtime     sent;
+      realtime     back;
+      int          tag;
+      if (!append) begin
+        poll_value.delete();
+        poll_time.delete();
+      end
+      ring_align();
+      for (int n = 0; n < count; n++) begin
+        sent = $realtime;
+        frame_send(1'b0, REG_STATUS, 16'($urandom), tag);
+        frame_wait(tag, label, value, back);
+        poll_value.push_back(value);
+        poll_time.push_back(sent + 2 * RING_PERIOD);
+        while ($realtime < sent + spacing * RING_PERIOD - 1ns) begin
+          @(posedge ring_clk);
+        end
+      end
+    endtask
+
+    // STATUS[position] reads set in every poll sampled before set_until and
+    // clear in every poll sampled from clear_by on, and never sets again once
+    // clear. Times in the messages count from cycle r+2 of the last pulse.
+    function automatic void check_status_bit(string label, int position, realtime set_until, realtime clear_by);
+      bit cleared;
+      cleared = 1'b0;
+      foreach (poll_value[n]) begin
+        if (poll_value[n][position] && (cleared || poll_time[n] >= clear_by)) begin
+          error($sformatf("%s: STATUS reads %h %0.1f core cycles after cycle r+2 (%s)", label, poll_value[n],
+                          cycles_after(pulse_r2(), poll_time[n]),
+                          cleared ? $sformatf("STATUS[%0d] set again", position)
+                          : ((clear_by == 0) ? $sformatf("STATUS[%0d] must stay clear", position)
+                             : $sformatf("STATUS[%0d] must be clear from %0.1f cycles", position,
+                                         cycles_after(pulse_r2(), clear_by)))));
+          return;
+        end
+        if (!poll_value[n][position] && poll_time[n] < set_until) begin
+          error($sformatf("%s: STATUS reads %h %0.1f core cycles after cycle r+2, STATUS[%0d] must be set to %0.1f",
+                          label, poll_value[n], cycles_after(pulse_r2(), poll_time[n]), position,
+                          cycles_after(pulse_r2(), set_until)));
+          return;
+        end
+        cleared = cleared || !poll_value[n][position];
+      end
+      if (poll_time.size() == 0 || poll_time[poll_time.size() - 1] < clear_by) begin
+        fatal($sformatf("%s: STATUS polls end before STATUS[%0d] must clear", label, position));
+      end
+    endfunction
+
+    // First rise of left_tready after `from`, given up at give_up
+    realtime open_time = 0;
+    bit      open_done = 1'b1;
+
+    task automatic watch_open(realtime from, realtime give_up);
+      open_time = -1;
+      forever begin
+        @(negedge clk);
+        if ($realtime > from && left_tready === 1'b1) begin
+          open_time = $realtime - core_cycles(0.5);
+          break;
+        end
+        if ($realtime > give_up) begin
+          break;
+        end
+      end
+      open_done = 1'b1;
+    endtask
+
+    task automatic start_open_watch(realtime give_up);
+      open_done = 1'b0;
+      fork
+        watch_open(pulse_start + core_cycles(2), give_up);
+      join_none
+    endtask
+
+    // Drivers and sink drop the aborted join in a process of their own, so
+    // that frames can be timed to the cycles right after a short reset
+    bit drop_done = 1'b1;
+
+    task automatic drop_in_background();
+      drop_done = 1'b0;
+      fork
+        begin
+          core_reset_drop();
+          drop_done = 1'b1;
+        end
+      join_none
+    endtask
+
+    task automatic wait_open(string label);
+      while (!open_done || !drop_done) begin
+        @(negedge clk);
+      end
+      if (open_time < 0) begin
+        error($sformatf("%s: left_tready never rose after the core reset", label));
+      end
+    endtask
+
+    // The row ports open no sooner than the reload's round trip to the ring
+    // domain allows, 25 cycles after cycle r+2
+    function automatic void check_round_trip(string label);
+      real latency;
+      latency = cycles_after(pulse_r2(), open_time);
+      if (open_time >= 0 && latency < 25) begin
+        error($sformatf("%s: left_tready rose %0.0f cycles after cycle r+2, sooner than the reload's round trip",
+                        label, latency));
+      end
+    endfunction
+
+    // One unsigned int32 column, at left offset 0 and the given right offset
+    function automatic config_t int32_set(int right_offset);
+      config_t c;
+      c                 = '0;
+      c.enable          = 1'b1;
+      c.count           = 3'd1;
+      c.column_type[0]  = UNSIGNED;
+      c.width[0]        = 5'd4;
+      c.right_offset[0] = 6'(right_offset);
+      return c;
+    endfunction
+
+    // Rows that give one pair under int32_set(0) and three under
+    // int32_set(4), sorted under both
+    localparam int SET_A_PAIRS = 1;
+    localparam int SET_B_PAIRS = 3;
+
+    task automatic queue_telling_join(config_t c);
+      config_t      set_a;
+      config_t      set_b;
+      logic [511:0] data;
+      set_a = int32_set(0);
+      set_b = int32_set(4);
+      row_value[0] = 128'd1;
+      add_row(0, explicit_row(set_a, 0, 6'b0));
+      row_value[0] = 128'd5;
+      add_row(0, explicit_row(set_a, 0, 6'b0));
+      for (int n = 1; n <= 3; n++) begin
+        row_value[0] = 128'(n);
+        data = explicit_row(set_a, 1, 6'b0);
+        put_value(data, set_b, 1, 0, 128'd5);
+        add_row(1, data);
+      end
+      queue_join(c, 1'b0, 1'b0, 1'b0);
+    endtask
+
+    // The join just queued may run on either set. Only its end beat is
+    // checked, and the caller tells the set from its number of pairs.
+    function automatic void accept_either_set(int join_index);
+      expect_t item;
+      while (expect_q.size() != 0 && int'(expect_q[$].join_index) == join_index) begin
+        void'(expect_q.pop_back());
+      end
+      item            = '0;
+      item.undefined  = 1'b1;
+      item.join_index = join_index;
+      expect_q.push_back(item);
+      counts_exact = 1'b0;
+    endfunction
+
+    function automatic longint pairs_of(int join_index);
+      return join_pairs.exists(join_index) ? join_pairs[join_index] : 0;
+    endfunction
+
+    // Commit set B while the join that the reset opened on set A waits for
+    // rows: that join runs on A, the two after it on B
+    task automatic commit_second_set(string label, config_t set_a, config_t set_b);
+      write_config(set_b, 1'b1);
+      commit_config(1'b1);
+      queue_telling_join(set_a);
+      queue_telling_join(set_b);
+      queue_telling_join(set_b);
+      finish_joins(label, set_b, 4000);
+    endtask
+
+    // ========================================================================
+    // Test: commit_in_reset
+    // Set B written to the live registers after joins on set A, and its
+    // COMMIT written 40 to 120 cycles into a core reset of 500 cycles: the
+    // commit is taken, stays pending while rst_n is low, and is loaded
+    // before the row ports open.
+    // ========================================================================
+
+    task automatic test_commit_in_reset();
+      config_t     set_a;
+      config_t     set_b;
+      logic [15:0] value;
+      realtime     taken;
+      realtime     back;
+      int          read_tag;
+      int          commit_tag;
+      int          after_tag;
+
+      watchdog_cycles = cycle + 30000;
+      set_a = int32_set(0);
+      set_b = int32_set(4);
+      pair_ready_percent = 100;
+      gap_percent        = 0;
+
+      switch_config(set_a);
+      queue_telling_join(set_a);
+      finish_joins("commit in reset, set A", set_a, 4000);
+      write_config(set_b, 1'b0);
+
+      // Long reset, with the rows of two joins waiting at the ports
+      core_pulse(500, 0);
+      start_open_watch(pulse_r2() + core_cycles(2000));
+      core_reset_drop();
+      queue_telling_join(set_b);
+      queue_telling_join(set_b);
+
+      // STATUS read and COMMIT 40 to 120 cycles after rst_n falls
+      do begin
+        @(posedge ring_clk);
+      end while ($realtime + RING_PERIOD < pulse_fall() + core_cycles(40));
+      taken = $realtime + RING_PERIOD;
+      frame_send(1'b0, REG_STATUS, 16'($urandom), read_tag);
+      frame_send(1'b1, REG_COMMIT, 16'h0001, commit_tag);
+      frame_send(1'b0, REG_STATUS, 16'($urandom), after_tag);
+      if (taken + 2 * RING_PERIOD > pulse_fall() + core_cycles(120)) begin
+        fatal("commit in reset: the COMMIT falls outside 40 to 120 cycles after rst_n falls");
+      end
+      frame_wait(read_tag, "commit in reset, STATUS", value, back);
+      if (value !== 16'h0000) begin
+        error($sformatf("commit in reset: STATUS reads %h during the core reset, before the COMMIT", value));
+      end
+      frame_wait(commit_tag, "commit in reset, COMMIT", value, back);
+      committed = config_from_model();
+      frame_wait(after_tag, "commit in reset, STATUS", value, back);
+      if (value !== 16'h0001) begin
+        error($sformatf("commit in reset: STATUS reads %h after the COMMIT, expected 0001", value));
+      end
+
+      // Pending while rst_n is low, clear once the ports open
+      poll_status("commit in reset", 32, 3, 1'b0);
+      wait_open("commit in reset");
+      check_status_bit("commit in reset", 0, pulse_r2(), open_time);
+      check_status_bit("commit in reset", 1, 0, 0);
+      check_round_trip("commit in reset");
+      finish_joins("commit in reset, set B", set_b, 4000);
+    endtask
+
+    // ========================================================================
+    // Test: commit_after_reset
+    // Set B committed 17 to 26 cycles after cycle r+2 of a core reset of 2
+    // to 6 cycles, behind a STATUS read, at eight phases of ring_clk. The
+    // first join runs on A if the ports opened before the COMMIT frame came
+    // back and on B if they opened a ring cycle or more after it, and on
+    // either in between. The second join runs on B.
+    // ========================================================================
+
+    task automatic test_commit_after_reset();
+      config_t     set_a;
+      config_t     set_b;
+      logic [15:0] value;
+      realtime     taken;
+      realtime     back;
+      string       label;
+      int          read_tag;
+      int          commit_tag;
+      int          after_tag;
+      int          first_join;
+      int          outcome [3];
+
+      watchdog_cycles = cycle + 150000;
+      set_a = int32_set(0);
+      set_b = int32_set(4);
+      pair_ready_percent = 100;
+      gap_percent        = 0;
+      outcome = '{0, 0, 0};
+
+      for (int n = 0; n < 16; n++) begin
+        label = $sformatf("commit after a reset of %0d cycles at phase %0d", 2 + n % 5, n % 8);
+        switch_config(set_a);
+        finish_joins({label, ", set A"}, set_a, 4000);
+        write_config(set_b, 1'b0);
+
+        @(posedge ring_clk);
+        repeat (n % 8) @(posedge clk);
+        core_pulse(2 + n % 5, 0);
+        start_open_watch(pulse_r2() + core_cycles(2000));
+        drop_in_background();
+
+        // The STATUS read is taken in the first ring cycle that ends at or
+        // after the start of cycle r+2, the COMMIT two ring cycles later
+        do begin
+          @(posedge ring_clk);
+        end while ($realtime + RING_PERIOD < pulse_r2());
+        taken = $realtime + RING_PERIOD;
+        frame_send(1'b0, REG_STATUS, 16'($urandom), read_tag);
+        frame_send(1'b1, REG_COMMIT, 16'h0001, commit_tag);
+        frame_send(1'b0, REG_STATUS, 16'($urandom), after_tag);
+        if (taken + 2 * RING_PERIOD > pulse_r2() + core_cycles(30)) begin
+          fatal($sformatf("%s: the COMMIT falls outside 0 to 30 cycles after cycle r+2", label));
+        end
+        frame_wait(read_tag, {label, ", STATUS"}, value, back);
+        if (value !== 16'h0000) begin
+          error($sformatf("%s: STATUS reads %h %0.1f cycles after cycle r+2, before the COMMIT", label, value,
+                          cycles_after(pulse_r2(), taken + RING_PERIOD)));
+        end
+        frame_wait(commit_tag, {label, ", COMMIT"}, value, back);
+        committed = config_from_model();
+        frame_wait(after_tag, {label, ", STATUS"}, value, back);
+        if (!value[0]) begin
+          error($sformatf("%s: STATUS reads %h after the COMMIT, which was not taken", label, value));
+        end
+
+        // Join 1 on the set that the port timing allows, join 2 on B
+        wait_open(label);
+        check_round_trip(label);
+        first_join = next_join;
+        if (open_time >= 0 && open_time < back) begin
+          queue_telling_join(set_a);
+        end else if (open_time >= back + RING_PERIOD) begin
+          queue_telling_join(set_b);
+        end else begin
+          queue_telling_join(set_a);
+          accept_either_set(first_join);
+        end
+        queue_telling_join(set_b);
+        finish_joins(label, set_b, 4000);
+        if (pairs_of(first_join) == SET_A_PAIRS) begin
+          outcome[0]++;
+        end else if (pairs_of(first_join) == SET_B_PAIRS) begin
+          outcome[1]++;
+        end else begin
+          error($sformatf("%s: join 1 gave %0d pairs, neither set's count", label, pairs_of(first_join)));
+        end
+        if (open_time >= back && open_time < back + RING_PERIOD) begin
+          outcome[2]++;
+        end
+        wait_status_clear(0);
+      end
+      $display("commit_after_reset: join 1 on set A %0d times, on set B %0d times, %0d of them in the band of either",
+               outcome[0], outcome[1], outcome[2]);
+    endtask
+
+    // ========================================================================
+    // Test: second_reset
+    // A core reset of 3 cycles, and a second one of 2 cycles 12 to 14
+    // cycles after the row ports have opened on set A. The reload after the
+    // second reset never shows as a pending commit, the ports open only
+    // after its round trip, on A, and a commit of B is then taken.
+    // ========================================================================
+
+    task automatic test_second_reset();
+      config_t set_a;
+      config_t set_b;
+      string   label;
+      int      delay;
+
+      watchdog_cycles = cycle + 150000;
+      set_a = int32_set(0);
+      set_b = int32_set(4);
+      pair_ready_percent = 100;
+      gap_percent        = 0;
+
+      for (int n = 0; n < 6; n++) begin
+        delay = 12 + n % 3;
+        label = $sformatf("second core reset %0d cycles after the ports opened, phase %0d", delay, n);
+        switch_config(set_a);
+        finish_joins({label, ", set A"}, set_a, 4000);
+
+        @(posedge ring_clk);
+        repeat (3 * n) @(posedge clk);
+        core_pulse(3, 0);
+        start_open_watch(pulse_r2() + core_cycles(2000));
+        core_reset_drop();
+        wait_open({label, ", first reset"});
+        check_round_trip({label, ", first reset"});
+
+        core_pulse(2, open_time + core_cycles(delay));
+        start_open_watch(pulse_r2() + core_cycles(2000));
+        core_reset_drop();
+        poll_status(label, 60, 5, 1'b0);
+        check_status_bit(label, 0, 0, 0);
+        check_status_bit(label, 1, 0, 0);
+        wait_open(label);
+        check_round_trip(label);
+        commit_second_set(label, set_a, set_b);
+      end
+    endtask
+
+    // ========================================================================
+    // Test: reset_after_commit
+    // Set A committed while a set with enable 0 keeps the row ports closed,
+    // so that it loads at once, and a core reset of 2 cycles 9 to 13 cycles
+    // after the COMMIT frame has come back. STATUS[0] clears within 3 ring
+    // cycles of the load, the ports open on A, and a commit of B is taken.
+    // ========================================================================
+
+    task automatic test_reset_after_commit();
+      config_t     set_a;
+      config_t     set_b;
+      config_t     closed;
+      logic [15:0] value;
+      realtime     back;
+      string       label;
+      int          tag;
+      int          delay;
+      real         latency;
+      real         shortest;
+      real         longest;
+
+      watchdog_cycles = cycle + 150000;
+      set_a  = int32_set(0);
+      set_b  = int32_set(4);
+      closed = set_a;
+      closed.enable = 1'b0;
+      pair_ready_percent = 100;
+      gap_percent        = 0;
+      shortest = 1000;
+      longest  = 0;
+
+      for (int n = 0; n < 10; n++) begin
+        delay = 9 + n % 5;
+        label = $sformatf("core reset %0d cycles after a COMMIT came back, pass %0d", delay, n / 5);
+        switch_config(closed);
+        finish_joins({label, ", closed"}, closed, 4000);
+        write_config(set_a, 1'b0);
+        wait_status_clear(0);
+
+        ring_align();
+        frame_send(1'b1, REG_COMMIT, 16'h0001, tag);
+        frame_wait(tag, {label, ", COMMIT"}, value, back);
+        committed = config_from_model();
+        core_pulse(2, back + core_cycles(delay));
+        start_open_watch(pulse_r2() + core_cycles(2000));
+        core_reset_drop();
+
+        // The load comes at the latest in the cycle after r+2
+        poll_status(label, 60, 5, 1'b0);
+        check_status_bit(label, 0, 0, pulse_r2() + core_cycles(2) + 3 * RING_PERIOD);
+        check_status_bit(label, 1, 0, 0);
+        wait_open(label);
+        if (open_time >= 0) begin
+          latency  = cycles_after(pulse_r2(), open_time);
+          shortest = (latency < shortest) ? latency : shortest;
+          longest  = (latency > longest) ? latency : longest;
+        end
+        commit_second_set(label, set_a, set_b);
+      end
+      $display("reset_after_commit: row ports open %0.0f to %0.0f cycles after cycle r+2", shortest, longest);
+    endtask
+
+    // ========================================================================
+    // Test: commit_resets
+    // The four tests above in one run
+    // ========================================================================
+
+    task automatic test_commit_resets();
+      test_commit_in_reset();
+      test_commit_after_reset();
+      test_second_reset();
+      test_reset_after_commit();
+    endtask
+
+    // ========================================================================
+    // Test: snapshot_resets
+    // The snapshot handshake around core resets: a SNAPSHOT written 40 to
+    // 120 cycles into a core reset of 500 cycles, one written 17 to 26 cycles
+    // after cycle r+2 of a reset of 2 to 6 cycles, and a reset of 2 cycles 9
+    // to 13 cycles after a SNAPSHOT frame came back. Counter reads from
+    // cycle a on return the snapshot from before the reset or 0, and 0 from
+    // 4 ring cycles after cycle a+2 until the next snapshot.
+    // ========================================================================
+
+    // Word n of 0x020 to 0x02E as the last read_snapshot returned it
+    function automatic logic [15:0] snapshot_word(int n);
+      if (n == 14) begin
+        return snapshot_longest;
+      end
+      return n[0] ? snapshot_value[n / 2][31:16] : snapshot_value[n / 2][15:0];
+    endfunction
+
+    // STATUS[1] clears 3 ring cycles after the copy, which comes a few
+    // cycles after both the clear (4 ring cycles from cycle a+2 at the
+    // latest) and the end of the reset
+    function automatic realtime snapshot_clear_by();
+      realtime cleared;
+      cleared = pulse_a2() + 4 * RING_PERIOD;
+      return ((cleared > pulse_r2()) ? cleared : pulse_r2()) + core_cycles(10) + 3 * RING_PERIOD;
+    endfunction
+
+    // Snapshot words 0x020, 0x024 and 0x02C read back to back from cycle a
+    // of the last pulse on, each followed by a STATUS poll if asked. Each
+    // returns earlier[n], other[n] or 0, and 0 from 4 ring cycles after
+    // cycle a+2 and from the first 0 on.
+    localparam int RESET_READS = 3;
+
+    int      reset_read_tag [RESET_READS];
+    int      reset_status_tag [RESET_READS];
+    realtime reset_read_time [RESET_READS];
+    realtime reset_status_time [RESET_READS];
+    bit      reset_status_on = 1'b0;
+
+    function automatic int reset_read_word(int n);
+      return (n == 0) ? 0 : ((n == 1) ? 4 : 12);
+    endfunction
+
+    task automatic send_reset_reads(bit with_status);
+      int frames;
+      reset_status_on = with_status;
+      frames          = 0;
+      for (int n = 0; n < RESET_READS; n++) begin
+        reset_read_time[n] = $realtime + (20 + 20 * frames) * 1ns;
+        frame_send(1'b0, 11'(REG_COUNTER + reset_read_word(n)), 16'($urandom), reset_read_tag[n]);
+        frames++;
+        if (with_status) begin
+          reset_status_time[n] = $realtime + (20 + 20 * frames) * 1ns;
+          frame_send(1'b0, REG_STATUS, 16'($urandom), reset_status_tag[n]);
+          frames++;
+        end
+      end
+    endtask
+
+    task automatic check_reset_reads(string label, logic [15:0] earlier [15], logic [15:0] other [15]);
+      logic [15:0] value;
+      realtime     back;
+      bit          zero_seen;
+      int          word;
+      zero_seen = 1'b0;
+      poll_value.delete();
+      poll_time.delete();
+      for (int n = 0; n < RESET_READS; n++) begin
+        word = reset_read_word(n);
+        frame_wait(reset_read_tag[n], label, value, back);
+        if (value != earlier[word] && value != other[word] && value != 16'h0) begin
+          error($sformatf("%s: register %03h reads %h during the core reset, neither %h, %h nor 0", label,
+                          REG_COUNTER + word, value, earlier[word], other[word]));
+        end else if (value != 16'h0 && (zero_seen || reset_read_time[n] >= pulse_a2() + 4 * RING_PERIOD)) begin
+          error($sformatf("%s: register %03h reads %h %0.1f ring cycles after cycle a+2 of the core reset", label,
+                          REG_COUNTER + word, value, (reset_read_time[n] - pulse_a2()) / RING_PERIOD));
+        end
+        zero_seen = zero_seen || (value == 16'h0 && (earlier[word] != 16'h0 || other[word] != 16'h0));
+        if (reset_status_on) begin
+          frame_wait(reset_status_tag[n], label, value, back);
+          poll_value.push_back(value);
+          poll_time.push_back(reset_status_time[n]);
+        end
+      end
+    endtask
+
+    // Every snapshot word reads 0 once the copy after a core reset is done
+    task automatic expect_snapshot_zero(string label);
+      read_snapshot();
+      for (int n = 0; n < 15; n++) begin
+        if (snapshot_word(n) != 16'h0) begin
+          error($sformatf("%s: register %03h reads %h after the core reset, expected 0", label, REG_COUNTER + n,
+                          snapshot_word(n)));
+        end
+      end
+    endtask
+
+    task automatic queue_counted_join(config_t c);
+      pair_ready_percent = 50;
+      make_pools(c, 5);
+      queue_pool_join(c, 40, 40, 5);
+      wait_drained("snapshot resets, traffic", 20000);
+      pair_ready_percent = 100;
+    endtask
+
+    task automatic test_snapshot_resets();
+      config_t     c;
+      logic [15:0] earlier [15];
+      logic [15:0] current [15];
+      logic [15:0] value;
+      realtime     taken;
+      realtime     back;
+      string       label;
+      int          status_tag;
+      int          snapshot_tag;
+      int          after_tag;
+      int          delay;
+
+      watchdog_cycles = cycle + 150000;
+      c = int32_set(0);
+      gap_percent = 0;
+      switch_config(c);
+      queue_counted_join(c);
+      check_counters("snapshot resets, first", 1'b0);
+
+      // SNAPSHOT during a long core reset
+      label = "snapshot in a core reset of 500 cycles";
+      for (int n = 0; n < 15; n++) begin
+        earlier[n] = snapshot_word(n);
+      end
+      core_pulse(500, 0);
+      start_open_watch(pulse_r2() + core_cycles(2000));
+      core_reset_drop();
+      ring_align();
+      send_reset_reads(1'b0);
+      taken = $realtime + (10 + 20 * RESET_READS) * 1ns;
+      frame_send(1'b0, REG_STATUS, 16'($urandom), status_tag);
+      frame_send(1'b1, REG_SNAPSHOT, 16'h0001, snapshot_tag);
+      frame_send(1'b0, REG_STATUS, 16'($urandom), after_tag);
+      if (taken < pulse_fall() + core_cycles(40) || taken + 2 * RING_PERIOD > pulse_fall() + core_cycles(120)) begin
+        fatal($sformatf("%s: the SNAPSHOT falls outside 40 to 120 cycles after rst_n falls", label));
+      end
+      check_reset_reads(label, earlier, earlier);
+      frame_wait(status_tag, label, value, back);
+      if (value !== 16'h0000) begin
+        error($sformatf("%s: STATUS reads %h during the core reset, before the SNAPSHOT", label, value));
+      end
+      frame_wait(snapshot_tag, label, value, back);
+      frame_wait(after_tag, label, value, back);
+      if (value !== 16'h0002) begin
+        error($sformatf("%s: STATUS reads %h after the SNAPSHOT, expected 0002", label, value));
+      end
+      poll_status(label, 32, 3, 1'b0);
+      check_status_bit(label, 0, 0, 0);
+      check_status_bit(label, 1, pulse_r2(), snapshot_clear_by());
+      wait_open(label);
+      expect_snapshot_zero(label);
+      queue_counted_join(c);
+      check_counters({label, ", next snapshot"}, 1'b0);
+
+      // SNAPSHOT just after short core resets
+      for (int n = 0; n < 8; n++) begin
+        label = $sformatf("snapshot after a core reset of %0d cycles at phase %0d", 2 + n % 5, n);
+        @(posedge ring_clk);
+        repeat (n) @(posedge clk);
+        core_pulse(2 + n % 5, 0);
+        start_open_watch(pulse_r2() + core_cycles(2000));
+        drop_in_background();
+        do begin
+          @(posedge ring_clk);
+        end while ($realtime + RING_PERIOD < pulse_r2());
+        frame_send(1'b0, REG_STATUS, 16'($urandom), status_tag);
+        frame_send(1'b1, REG_SNAPSHOT, 16'h0001, snapshot_tag);
+        frame_send(1'b0, REG_STATUS, 16'($urandom), after_tag);
+        frame_wait(status_tag, label, value, back);
+        if (value !== 16'h0000) begin
+          error($sformatf("%s: STATUS reads %h after the core reset, before the SNAPSHOT", label, value));
+        end
+        frame_wait(snapshot_tag, label, value, back);
+        frame_wait(after_tag, label, value, back);
+        if (!value[1]) begin
+          error($sformatf("%s: STATUS reads %h after the SNAPSHOT, which was not taken", label, value));
+        end
+        poll_status(label, 20, 3, 1'b0);
+        check_status_bit(label, 0, 0, 0);
+        check_status_bit(label, 1, 0, snapshot_clear_by());
+        wait_open(label);
+        expect_snapshot_zero(label);
+        queue_counted_join(c);
+        check_counters({label, ", next snapshot"}, 1'b0);
+      end
+
+      // Core reset shortly after a SNAPSHOT frame came back. The copy of
+      // the counts at the SNAPSHOT and the one before it are both from
+      // before the reset.
+      for (int n = 0; n < 10; n++) begin
+        delay = 9 + n % 5;
+        label = $sformatf("core reset %0d cycles after a SNAPSHOT came back, pass %0d", delay, n / 5);
+        for (int k = 0; k < 15; k++) begin
+          earlier[k] = snapshot_word(k);
+        end
+        queue_counted_join(c);
+        for (int k = 0; k < 7; k++) begin
+          current[2 * k]     = 16'(bench_count(k));
+          current[2 * k + 1] = 16'(bench_count(k) >> 16);
+        end
+        ring_align();
+        frame_send(1'b1, REG_SNAPSHOT, 16'h0001, snapshot_tag);
+        frame_wait(snapshot_tag, label, value, back);
+        core_pulse(2, back + core_cycles(delay));
+        start_open_watch(pulse_r2() + core_cycles(2000));
+        core_reset_drop();
+        ring_align();
+        send_reset_reads(1'b1);
+        check_reset_reads(label, earlier, current);
+        poll_status(label, 20, 3, 1'b1);
+        check_status_bit(label, 0, 0, 0);
+        check_status_bit(label, 1, 0, snapshot_clear_by());
+        wait_open(label);
+        expect_snapshot_zero(label);
+
+        // The next SNAPSHOT at once, and one after traffic
+        take_snapshot(1'b0);
+        expect_snapshot_zero({label, ", next snapshot"});
+        queue_counted_join(c);
+        check_counters({label, ", snapshot after traffic"}, 1'b0);
+      end
+    endtask
+
+    // ========================================================================
+    // Test: first_ring_cycle
+    // A ring reset of 2 to 5 cycles before each of the registers, read in
+    // cycle r+2: the live registers read their defaults, STATUS 0 and the
+    // snapshot words as before the reset. A COMMIT in cycle r+2 is taken and
+    // closes the row ports after the open join, and a SNAPSHOT in cycle r+2
+    // is taken.
+    // ========================================================================
+
+    // Frame whose command word arrives in cycle r+2 of a ring reset, with a
+    // STATUS read behind it
+    task automatic frame_after_ring_reset(int cycles, bit write, logic [10:0] address, logic [15:0] data,
+                                          output int tag, output int status_tag);
+      ring_drain();
+      tag        = new_tag();
+      status_tag = new_tag();
+      ring_idle(cycles + 3, cycles);
+      ring_send(with_tag(command_word(write, 1'b0, unit_request, address), tag));
+      ring_send(with_tag(data_word(data), tag));
+      ring_send(with_tag(command_word(1'b0, 1'b0, unit_request, REG_STATUS), status_tag));
+      ring_send(with_tag(data_word(16'($urandom)), status_tag));
+      ring_idle(3, 0);
+      ring_drain();
+    endtask
+
+    task automatic test_first_ring_cycle();
+      config_t     c;
+      logic [10:0] address;
+      logic [15:0] kept [15];
+      logic [15:0] expected;
+      logic [15:0] marked;
+      string       label;
+      int          tag;
+      int          status_tag;
+      int          cycles;
+      int          held;
+
+      watchdog_cycles = cycle + 60000;
+      c = int32_set(0);
+      gap_percent = 0;
+      switch_config(c);
+      pair_ready_percent = 40;
+      make_pools(c, 6);
+      queue_pool_join(c, 80, 80, 5);
+      check_counters("first ring cycle, counters", 1'b0);
+      pair_ready_percent = 100;
+      for (int n = 0; n < 15; n++) begin
+        kept[n] = snapshot_word(n);
+      end
+      if (kept[0] == 0 || kept[4] == 0 || kept[12] == 0 || kept[14] == 0) begin
+        fatal("first ring cycle: rows, pairs, stalls and LONGEST_TIE must be above 0 in the snapshot");
+      end
+
+      // One register per ring reset. A live register is written first, so
+      // that its default shows the reset.
+      for (int n = 0; n < 32; n++) begin
+        address = (n < 5) ? 11'(n) : ((n < 17) ? 11'(REG_COLUMN + n - 5) : 11'(REG_COUNTER + n - 17));
+        cycles  = 2 + n % 4;
+        label   = $sformatf("register %03h in cycle r+2 of a %0d-cycle ring reset", address, cycles);
+        expected = 16'h0000;
+        marked   = 16'h0000;
+        if (address == REG_CONTROL) begin
+          marked = 16'h0001;
+        end else if (address == REG_COLUMNS) begin
+          marked   = 16'h0004;
+          expected = 16'h0001;
+        end else if (address >= REG_COLUMN && address <= 11'h01B) begin
+          marked = address[0] ? 16'h0A05 : 16'h0231;
+        end else if (address >= REG_COUNTER) begin
+          expected = kept[address - REG_COUNTER];
+        end
+        if (marked != 16'h0000) begin
+          ring_write(address, marked);
+        end
+        frame_after_ring_reset(cycles, 1'b0, address, 16'($urandom), tag, status_tag);
+        expect_tag(label, tag, 1'b1, expected);
+        expect_tag({label, ", STATUS after it"}, status_tag, 1'b1, 16'h0000);
+      end
+
+      // COMMIT of the defaults in cycle r+2, taken while a join is open
+      label = "COMMIT in cycle r+2 of a 3-cycle ring reset";
+      frame_after_ring_reset(3, 1'b1, REG_COMMIT, 16'h0001, tag, status_tag);
+      expect_tag(label, tag, 1'b1, 16'h0001);
+      expect_tag({label, ", STATUS after it"}, status_tag, 1'b1, 16'h0001);
+      committed = config_from_model();
+      make_pools(c, 4);
+      queue_pool_join(c, 20, 20, 5);
+      wait_drained(label, 5000);
+      held = next_join;
+      queue_pool_join(c, 20, 20, 5);
+      wait_cycles(800);
+      if (newest_join_seen >= held) begin
+        error($sformatf("%s: rows accepted after the defaults were committed", label));
+      end
+      write_config(c, 1'b1);
+      commit_config(1'b0);
+      wait_drained({label, ", reopened"}, 5000);
+
+      // SNAPSHOT in cycle r+2 after more traffic
+      label = "SNAPSHOT in cycle r+2 of a 4-cycle ring reset";
+      make_pools(c, 4);
+      queue_pool_join(c, 30, 30, 5);
+      wait_drained(label, 5000);
+      frame_after_ring_reset(4, 1'b1, REG_SNAPSHOT, 16'h0001, tag, status_tag);
+      expect_tag(label, tag, 1'b1, 16'h0001);
+      if (!ring_done.exists(status_tag) || ring_result[status_tag] !== 16'h0002) begin
+        error($sformatf("%s: STATUS reads %h after the SNAPSHOT, expected 0002", label,
+                        ring_done.exists(status_tag) ? ring_result[status_tag] : 16'hFFFF));
+      end
+      ring_done.delete(status_tag);
+      ring_answered.delete(status_tag);
+      ring_result.delete(status_tag);
+      wait_status_clear(1);
+      read_snapshot();
+      for (int k = 0; k < 7; k++) begin
+        if (snapshot_value[k] != 32'(bench_count(k))) begin
+          error($sformatf("%s: counter %s reads %0d, expected %0d", label, counter_name(k), snapshot_value[k],
+                          bench_count(k)));
+        end
+      end
+    endtask
+
+    // ========================================================================
+    // Test: lost_frames
+    // SNAPSHOT and COMMIT frames whose data word is taken in cycle a-1 or a
+    // of a 3-cycle ring reset, so that they never come back whole: neither
+    // acts, STATUS reads 0 in cycle r+10, and the retry of the SNAPSHOT with
+    // clear acts once. The lost COMMIT meets an open join and, once more, a
+    // core kept closed by a set with enable 0.
+    // ========================================================================
+
+    // Frame whose command word arrives in cycle a-2 (early) or a-1 of a
+    // 3-cycle ring reset, then a STATUS read in cycle r+10
+    task automatic frame_lost_to_ring_reset(string label, bit early, logic [10:0] address, logic [15:0] data);
+      ring_word_t command;
+      ring_word_t payload;
+      int         tag;
+      ring_drain();
+      command = command_word(1'b1, 1'b0, unit_request, address);
+      payload = data_word(data);
+      if (early) begin
+        payload.reset_cycles = 8'd3;
+      end else begin
+        command.reset_cycles = 8'd3;
+      end
+      ring_send(command);
+      ring_send(payload);
+      ring_idle(early ? 13 : 12, 0);
+      tag = new_tag();
+      ring_send(with_tag(command_word(1'b0, 1'b0, unit_request, REG_STATUS), tag));
+      ring_send(with_tag(data_word(16'($urandom)), tag));
+      ring_idle(3, 0);
+      ring_drain();
+      expect_tag({label, ", STATUS in cycle r+10"}, tag, 1'b1, 16'h0000);
+    endtask
+
+    task automatic test_lost_frames();
+      config_t     set_a;
+      config_t     set_b;
+      config_t     closed;
+      logic [15:0] low;
+      logic [15:0] high;
+      string       label;
+      int          held;
+
+      watchdog_cycles = cycle + 60000;
+      set_a = int32_set(0);
+      set_b = int32_set(4);
+      gap_percent        = 0;
+      pair_ready_percent = 100;
+      switch_config(set_a);
+      finish_joins("lost frames, set A", set_a, 4000);
+
+      // SNAPSHOT with clear, lost and retried after 2,500 pairs
+      for (int early = 1; early >= 0; early--) begin
+        label = $sformatf("SNAPSHOT with its command word in cycle a-%0d of a ring reset", early ? 2 : 1);
+        take_snapshot(1'b1);
+        clear_baseline();
+        row_value[0] = 128'h0000_7777;
+        for (int n = 0; n < 50; n++) begin
+          add_row(0, explicit_row(set_a, 0, 6'b0));
+          add_row(1, explicit_row(set_a, 1, 6'b0));
+        end
+        queue_join(set_a, 1'b0, 1'b0, 1'b1);
+        wait_drained(label, 20000);
+        frame_lost_to_ring_reset(label, early, REG_SNAPSHOT, 16'h0003);
+        ring_write(REG_SNAPSHOT, 16'h0003);
+        wait_status_clear(1);
+        clear_baseline();
+        ring_read(11'(REG_COUNTER + 2 * PAIRS), low);
+        ring_read(11'(REG_COUNTER + 2 * PAIRS + 1), high);
+        if ({high, low} != 32'd2500) begin
+          error($sformatf("%s: COUNTER_2 reads %0d after the retry, expected 2500", label, {high, low}));
+        end
+      end
+
+      // COMMIT of set B lost while a join is open on set A, which stays in
+      // use until B is committed again
+      for (int early = 1; early >= 0; early--) begin
+        label = $sformatf("COMMIT with its command word in cycle a-%0d of a ring reset, join open", early ? 2 : 1);
+        write_config(set_b, 1'b0);
+        frame_lost_to_ring_reset(label, early, REG_COMMIT, 16'h0001);
+        queue_telling_join(set_a);
+        queue_telling_join(set_a);
+        finish_joins(label, set_a, 4000);
+        commit_second_set({label, ", committed again"}, set_a, set_b);
+        switch_config(set_a);
+        finish_joins({label, ", set A"}, set_a, 4000);
+      end
+
+      // The same while a set with enable 0 keeps the core closed, where a
+      // COMMIT taken would load at once and open the ports
+      closed        = set_a;
+      closed.enable = 1'b0;
+      for (int early = 1; early >= 0; early--) begin
+        label = $sformatf("COMMIT with its command word in cycle a-%0d of a ring reset, ports closed", early ? 2 : 1);
+        switch_config(closed);
+        finish_joins({label, ", closed"}, closed, 4000);
+        write_config(set_b, 1'b0);
+        frame_lost_to_ring_reset(label, early, REG_COMMIT, 16'h0001);
+        held = next_join;
+        queue_telling_join(set_a);
+        wait_cycles(800);
+        if (newest_join_seen >= held) begin
+          error($sformatf("%s: rows accepted after the lost COMMIT", label));
+        end
+        write_config(set_a, 1'b1);
+        commit_config(1'b0);
+        finish_joins({label, ", set A"}, set_a, 4000);
+      end
+    endtask
+
+    // ========================================================================
+    // Test: ring_edges
+    // The two tests above in one run
+    // ========================================================================
+
+    task automatic test_ring_edges();
+      test_first_ring_cycle();
+      test_lost_frames();
+    endtask
+
+    // ========================================================================
     // Test: hazards
-    // The three tests above in one run
+    // The tests ring_framing, tie_tails and domain_resets in one run, after
+    // power-up pulses of 6 ring and 6 core cycles
     // ========================================================================
 
     task automatic test_hazards();
@@ -3478,6 +4571,7 @@ module mju_tb;
       void'($value$plusargs("seed=%d", seed));
       void'($value$plusargs("cases=%s", case_dir));
       seed_discard = $urandom(seed);
+      power_up     = power_up_order(test_name);
       $display("test %s, seed %0d", test_name, seed);
 
       bench_start();
@@ -3496,6 +4590,15 @@ module mju_tb;
         "tie_tails":    test_tie_tails();
         "domain_resets": test_domain_resets();
         "hazards":      test_hazards();
+        "commit_in_reset":    test_commit_in_reset();
+        "commit_after_reset": test_commit_after_reset();
+        "second_reset":       test_second_reset();
+        "reset_after_commit": test_reset_after_commit();
+        "commit_resets":      test_commit_resets();
+        "snapshot_resets":    test_snapshot_resets();
+        "first_ring_cycle":   test_first_ring_cycle();
+        "lost_frames":        test_lost_frames();
+        "ring_edges":         test_ring_edges();
         default:        fatal($sformatf("unknown test %s", test_name));
       endcase
 
@@ -3522,6 +4625,15 @@ module mju_tb;
   // ==========================================================================
   // Pins
   // ==========================================================================
+
+  // A run that pulses both resets at power-up starts with them high
+  initial begin
+    #0.1ns;
+    if (bench.power_up != 0) begin
+      rst_n      = 1'b1;
+      ring_rst_n = 1'b1;
+    end
+  end
 
   // Every input is written here, in module processes, so that the
   // simulator sees each change; the class only computes the values.
