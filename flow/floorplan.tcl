@@ -22,7 +22,16 @@ set dbu   [$block getDbUnitsPerMicron]
 # Outline
 # ----------------------------------------------------------------------------
 
-# Core sized from the synthesized cells and the macros
+# The outline was fixed at RTL freeze from the frozen netlist's cells and
+# macros at 54% utilization (1.30:1), and is the slot that the accelerator
+# reserves. Later netlists keep it, and their utilization is reported. The
+# core height (a multiple of 2.16 um) and the margin keep both macro rows on
+# the M4 pin tracks (0.048 um) as well as on the rows (0.27 um) and the
+# followpin pitch.
+set core_width  197.100
+set core_height 151.200
+set core_margin 2.16
+
 set cell_area  0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -35,24 +44,6 @@ foreach inst [$block getInsts] {
   }
 }
 
-set utilization 0.54
-set aspect      1.3
-
-# The core height and margin keep both macro rows on the M4 pin tracks
-# (0.048 um) as well as on the rows (0.27 um) and the followpin pitch.
-set height_step 2.16
-set core_margin 2.16
-set site_width  0.054
-
-set core_area   [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {round(sqrt($core_area / $aspect) / $height_step) * $height_step}]
-set core_width  [expr {round($core_area / $core_height / $site_width) * $site_width}]
-
-# The 1 GHz grade fills the slot of revision A, whatever its netlist's area
-if {$config eq "mju_fast"} {
-  set core_width  197.100
-  set core_height 151.200
-}
 set die_width   [expr {$core_width + 2 * $core_margin}]
 set die_height  [expr {$core_height + 2 * $core_margin}]
 

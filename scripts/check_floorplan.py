@@ -2,10 +2,11 @@
 # check_floorplan.py : floorplan, pin, macro and scan targets
 # ============================================================================
 
-# Usage: openroad -python scripts/check_floorplan.py FLOORPLAN.odb PLACED.odb [--slot WIDTH HEIGHT]
+# Usage: openroad -python scripts/check_floorplan.py FLOORPLAN.odb PLACED.odb [--any-utilization]
 #
-# With --slot the die must be that slot, as for the 1 GHz grade, and the
-# utilization at the floorplan is given for information.
+# The die must be the outline fixed at RTL freeze. With --any-utilization,
+# as for the 1 GHz grade, the utilization at the floorplan is given for
+# information only.
 
 import re
 import sys
@@ -19,6 +20,7 @@ ROOT = Path(__file__).resolve().parent.parent
 # Targets
 UTILIZATION = 0.54
 UTILIZATION_TOLERANCE = 0.005
+DIE_UM = (201.42, 155.52)
 ASPECT = 1.3
 ASPECT_TOLERANCE = 0.03
 CHANNEL_UM = 5.0
@@ -70,7 +72,7 @@ def near(a, b, tolerance=0.05):
 # Outline and utilization at the floorplan
 # ----------------------------------------------------------------------------
 
-def check_outline(block, slot=None):
+def check_outline(block, any_utilization):
     left, bottom, right, top = core_of(block)
     width, height = right - left, top - bottom
     used = 0.0
@@ -80,12 +82,11 @@ def check_outline(block, slot=None):
             continue
         used += microns(block, master.getWidth()) * microns(block, master.getHeight())
     utilization = used / (width * height)
-    if slot is not None:
-        die = block.getDieArea()
-        die_width, die_height = microns(block, die.dx()), microns(block, die.dy())
-        if not (near(die_width, slot[0], 0.01) and near(die_height, slot[1], 0.01)):
-            fail(f"die is {die_width:.2f} x {die_height:.2f} um, not the slot of {slot[0]} x {slot[1]} um")
-    elif abs(utilization - UTILIZATION) > UTILIZATION_TOLERANCE:
+    die = block.getDieArea()
+    die_width, die_height = microns(block, die.dx()), microns(block, die.dy())
+    if not (near(die_width, DIE_UM[0], 0.01) and near(die_height, DIE_UM[1], 0.01)):
+        fail(f"die is {die_width:.2f} x {die_height:.2f} um, not the outline of {DIE_UM[0]} x {DIE_UM[1]} um")
+    if not any_utilization and abs(utilization - UTILIZATION) > UTILIZATION_TOLERANCE:
         fail(f"utilization at the floorplan is {100 * utilization:.1f}%, not {100 * UTILIZATION:.0f}%")
     if abs(width / height - ASPECT) > ASPECT_TOLERANCE:
         fail(f"core is {width:.1f} x {height:.1f} um, aspect {width / height:.3f}, not {ASPECT}")
@@ -336,12 +337,10 @@ def check_scan(block):
 
 
 def main():
-    slot = None
-    if len(sys.argv) == 6 and sys.argv[3] == "--slot":
-        slot = (float(sys.argv[4]), float(sys.argv[5]))
-    elif len(sys.argv) != 3:
-        sys.exit("usage: openroad -python scripts/check_floorplan.py FLOORPLAN.odb PLACED.odb [--slot WIDTH HEIGHT]")
-    check_outline(load(sys.argv[1]), slot)
+    any_utilization = sys.argv[3:] == ["--any-utilization"]
+    if len(sys.argv) != 3 and not any_utilization:
+        sys.exit("usage: openroad -python scripts/check_floorplan.py FLOORPLAN.odb PLACED.odb [--any-utilization]")
+    check_outline(load(sys.argv[1]), any_utilization)
     placed = load(sys.argv[2])
     check_macros(placed)
     check_pins(placed)
