@@ -400,7 +400,7 @@ The behavior at the core ports is given in the following table.
    * - r+2
      - all stages clear, reset ends
      - All three stay low. The core's request for the last committed set,
-       raised in cycle a+2, is served from here on.
+       raised while the logic is in reset, is served from here on.
    * - After the reload
      - none
      - The row ports open if the enable of the set is 1. ``pair_tvalid``
@@ -457,9 +457,9 @@ The core waits for the ring domain. While ``ring_rst_n`` is low and for 63
 core cycles after it rises, the core takes no offer and no snapshot
 request from the ring side, because the ring side keeps its power-up values
 until its own reset has acted. At power-up both pins must be pulsed, and
-``ring_rst_n`` must fall at least one core cycle before ``rst_n`` rises. The core then loads
-the defaults (enable 0) from any power-up state, and the row ports stay
-closed until a COMMIT with enable 1.
+``ring_rst_n`` must fall at least one core cycle before ``rst_n`` rises.
+The core then loads the defaults (enable 0) from any power-up state, and
+the row ports stay closed until a COMMIT with enable 1.
 
 ===============
 6 Register ring

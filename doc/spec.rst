@@ -801,9 +801,12 @@ The cursor loop is not gated.
 ============
 
 The outline is a rectangle 1.3 times as wide as it is tall, at 54%
-utilization (cells and macros over the core area) at the floorplan. The
-floorplan stage computes it from the synthesized area, and with the
-synthesis of section 17 the core is 197.1 um by 151.2 um.
+utilization (cells and macros over the core area) at the floorplan. It was
+computed from the synthesis of section 17 and fixed at RTL freeze as the
+slot that the accelerator reserves: a core of 197.1 um by 151.2 um in a die
+of 201.42 um by 155.52 um. The floorplan stage keeps it for every netlist
+and reports the utilization, 54.28% for the netlist with the repaired
+reset handshakes.
 
 The macros are placed by the data flow. Each stream of rows enters at its own
 edge, is normalized next to its pins, and is written into a staging row

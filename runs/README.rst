@@ -51,6 +51,8 @@ r30   A and B, to global route  d3698a5      +5.5   0     +5.1   0        --    
 r30   A, sign-off               d3698a5      +20.5  0     +5.8   0        0     18,566         r30_release_ab
 r30   B, sign-off               d3698a5      +21.0  0     +1.4   0        0     18,646         r30_release_ab
 r31   1 GHz grade, clean, grt   d3698a5      +6.1   0     +5.0   0        --    19,306 cells   r31_fast_clean
+r32   A, repaired RTL, grt      4998400      +7.7   0     +5.1   0        --    --             r32_handshake_repair
+r32   A, repaired RTL, sign-off 4998400      +5.5   0     +4.8   0        0     18,630         r32_handshake_repair
 ===== ========================= ============ ====== ===== ====== ======== ===== ============== =====================
 
 Areas of r01 include the 6,609 um2 of macros. The r03 rows ran on the
@@ -90,7 +92,8 @@ and macro outlines only), and ``layout_routed.png`` the final database of
 r26 with its macros, clock wires and M8/M9 straps, both made by
 ``scripts/layout_picture.py``. ``ir_vss.png`` is the VSS drop map of r15,
 made by ``scripts/ir_map.py``. ``layout_fast.png`` is the final database of the 1 GHz
-grade in r29, drawn the same way.
+grade in r29, drawn the same way, and ``layout_r32.png`` revision A's
+final database of r32.
 
 ``signoff.csv`` holds the main figures of the full sign-off runs, as
 written by ``signoff run signoff/mju.toml --record`` (revision A) and
@@ -117,4 +120,6 @@ figures before sign-off are against another register than sign-off's
 (run r29's record). r29's are against sign-off's. The first r30 row is revision A's global route
 stage, whose database equals release 1.0.1's (run r30's record); its
 other rows are the sign-off command's, read as for r24. The r31 row is
-the grade's global route stage, whose database equals r29's.
+the grade's global route stage, whose database equals r29's. The r32 rows
+are revision A from the repaired RTL, read as r30's. Its sign-off failed
+the die-area goal only (run r32's record).

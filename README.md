@@ -14,21 +14,30 @@ Final layout of revision A (run r26): the 20 SRAM macros along the south,
 east and north edges, the clock wires from the south-west corner, and the
 M8/M9 power mesh.
 
-Both revisions are **signed off** by run r26, which built them with `make
-signoff` from an empty build folder at commit 0e6ceeb: `SIGNOFF PASS mju`
-for revision A and `SIGNOFF PASS mju_b` for revision B, the timing ECO on
-A's routed database, and the project's own checks passed for both. The
-kernel stopped B's first ECO for memory while another sign-off run was
-started beside it, so B was built by a second `make signoff` in the same
-build folder, which rebuilt nothing of A (run r26's record).
-Release 1.0.1 is made from that run (see below). Run r30 built both
-revisions again with `make signoff` from an empty build folder at commit
-d3698a5, which adds the grade, and signed them off with the same figures.
+Release 1.0.1 is the last signed-off release. Run r26 built both
+revisions with `make signoff` from an empty build folder at commit
+0e6ceeb: `SIGNOFF PASS mju` for revision A and `SIGNOFF PASS mju_b` for
+revision B, the timing ECO on A's routed database, and the project's own
+checks passed for both (run r26's record). Run r30 signed off the same
+RTL again at commit d3698a5 with the same figures.
+
+The current commit is **not signed off**. Commit 4998400 changes the RTL
+after the freeze, to repair the configuration and snapshot handshakes
+between `clk` and `ring_clk` around resets (section "RTL freeze"). Run r32
+built revision A from it with `make signoff` from an empty build folder:
+every check of the sign-off command and every own check passed except the
+die-area goal, 31,484 um2 against at most 31,330 um2, because the
+floorplan sized the core from the repaired netlist, which is 269 cells
+larger. Commit 363e144 makes the floorplan keep the outline fixed at RTL
+freeze (54.28% utilization for the repaired netlist). Its build, run r33,
+had reached only the first stages when this was written, and revision B
+has no verdict on the repaired RTL (run r32's record). The misses stand
+in `signoff/pending`.
+
 The 1 GHz grade, `mju_fast`, is a third configuration. Run r29 signed it
-off at commit c294ca8 from the clock tree stage on, but it is **not
-released**: its build from an empty folder at d3698a5 (run r31) has the
-same databases as r29 up to global route, and its detailed route, the
-repair stage and the sign-off are still to be run.
+off at commit c294ca8 on the RTL before the repair, and it has not been
+built from the repaired RTL, so it is not signed off at the current
+commit and is not released.
 
 ## Targets and results
 
@@ -36,35 +45,38 @@ Revision B is the timing ECO on revision A's routed database, with 10 ps of
 hold uncertainty and a 90 ps transition limit. The targets and the
 measured results are given in the following table. Every figure of A
 and B comes from run r26 (`make signoff` from an empty build folder at
-commit 0e6ceeb), and run r30 (the same at commit d3698a5) gave the same
-figures, and every figure of the 1 GHz grade from run r29 (`make
-signoff-fast` at commit c294ca8, section "1 GHz grade"), as the sign-off
-command or the project's target script reports it.
+commit 0e6ceeb, release 1.0.1), and run r30 (the same at commit d3698a5)
+gave the same figures. Every figure of the 1 GHz grade comes from run r29
+(`make signoff-fast` at commit c294ca8, section "1 GHz grade"). The last
+column is revision A built from the repaired RTL by run r32 (`make
+signoff` from an empty build folder at commit 4998400), with its core
+sized from its own netlist, before the outline was fixed. Each figure is
+as the sign-off command or the project's target script reports it.
 
-| Target | Limit | Revision A (r26) | Revision B (r26) | 1 GHz grade (r29) |
-|---|---|---|---|---|
-| Setup at SS, 35 ps uncertainty (A, B 850 MHz; grade 1 GHz) | >= 0 | +20.5 ps | +21.0 ps | +11.3 ps |
-| Hold at FF, TT, SS (A 5 ps, B and grade 10 ps uncertainty) | >= 0 | +5.8, +12.5, +26.0 ps | +1.4, +8.7, +22.3 ps | +8.4, +15.6, +29.5 ps |
-| Maximum transition | A 120 ps, B and grade 90 ps | 106.4 ps, none over | 86.6 ps, none over | 85.8 ps, none over |
-| Insertion delay from the clk pin | <= 350 ps | 329.8 ps SS, 213.0 ps FF | 331.1 ps SS, 213.5 ps FF (A's tree) | 336.5 ps SS, 219.5 ps FF |
-| Clock skew, spread of the clk sinks | none | 105.0 ps SS, 68.3 ps FF | 105.9 ps SS, 68.6 ps FF | 92.8 ps SS, 62.9 ps FF |
-| Port registers against the mean arrival | sign-off's clocks check | 40.1 ps | 39.8 ps | 39.1 ps |
-| Clock pin slew at TT | <= 60 ps | 43.0 ps | 42.2 ps | 45.3 ps |
-| Rows per cycle, distinct prefixes | >= 1.0 | 1.000 | 1.000 | 1.000 |
-| Pairs per cycle, cross product | >= 1.0 | 1.000 | 1.000 | 1.000 |
-| Cycles for one tie | <= 5 | 3 | 3 | 3 |
-| Hold buffers | <= 10% of cell area | 2.38% | 2.92% | 3.25% |
-| SLVT share | <= 25% of cells | 1.33% | 1.99% | 2.32% |
-| Scan shift, four-state (own checks) | pass | 16 of 16 chains, 425 cycles | 16 of 16 chains | 16 of 16 chains, 425 cycles |
-| Power at SS, `func`, workload (estimate) | none | 96.5 mW | 96.7 mW | 113.0 mW at 1 ns |
-| Static IR drop per rail | <= 2% | 0.94% (5.93 mV) | 0.94% (5.93 mV) | 1.10% (6.94 mV) |
-| Die area | <= 31,330 um2 | 31,325 um2 (201.42 x 155.52 um) | same outline | same outline |
-| Starting utilization | 54% +/- 1 | 53.99% | same | same |
-| Router markers | 0 | 0 | 0 | 0 |
-| DRC | no class beyond a stock block's | no marker | no marker | no marker |
-| Instances moved by the ECO | <= 3% | n/a | 2 of 85,817 (0.002%); 757 added, 2,117 resized or swapped | n/a |
-| Cells | about 50,000 planned | 72,535 at synthesis, 85,060 placed | 85,817 placed | 72,535 at synthesis, 91,963 placed |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
+| Target | Limit | Revision A (r26) | Revision B (r26) | 1 GHz grade (r29) | A, repaired RTL (r32) |
+|---|---|---|---|---|---|
+| Setup at SS, 35 ps uncertainty (A, B 850 MHz; grade 1 GHz) | >= 0 | +20.5 ps | +21.0 ps | +11.3 ps | +5.5 ps |
+| Hold at FF, TT, SS (A 5 ps, B and grade 10 ps uncertainty) | >= 0 | +5.8, +12.5, +26.0 ps | +1.4, +8.7, +22.3 ps | +8.4, +15.6, +29.5 ps | +4.8, +15.1, +25.7 ps |
+| Maximum transition | A 120 ps, B and grade 90 ps | 106.4 ps, none over | 86.6 ps, none over | 85.8 ps, none over | 115.7 ps, none over |
+| Insertion delay from the clk pin | <= 350 ps | 329.8 ps SS, 213.0 ps FF | 331.1 ps SS, 213.5 ps FF (A's tree) | 336.5 ps SS, 219.5 ps FF | 322.3 ps SS, 205.6 ps FF |
+| Clock skew, spread of the clk sinks | none | 105.0 ps SS, 68.3 ps FF | 105.9 ps SS, 68.6 ps FF | 92.8 ps SS, 62.9 ps FF | 97.7 ps SS, 60.7 ps FF |
+| Port registers against the mean arrival | sign-off's clocks check | 40.1 ps | 39.8 ps | 39.1 ps | 37.1 ps |
+| Clock pin slew at TT | <= 60 ps | 43.0 ps | 42.2 ps | 45.3 ps | 36.7 ps |
+| Rows per cycle, distinct prefixes | >= 1.0 | 1.000 | 1.000 | 1.000 | 1.000 |
+| Pairs per cycle, cross product | >= 1.0 | 1.000 | 1.000 | 1.000 | 1.000 |
+| Cycles for one tie | <= 5 | 3 | 3 | 3 | 3 |
+| Hold buffers | <= 10% of cell area | 2.38% | 2.92% | 3.25% | 2.46% |
+| SLVT share | <= 25% of cells | 1.33% | 1.99% | 2.32% | 1.05% |
+| Scan shift, four-state (own checks) | pass | 16 of 16 chains, 425 cycles | 16 of 16 chains | 16 of 16 chains, 425 cycles | 16 of 16 chains, 425 cycles |
+| Power at SS, `func`, workload (estimate) | none | 96.5 mW | 96.7 mW | 113.0 mW at 1 ns | 96.6 mW |
+| Static IR drop per rail | <= 2% | 0.94% (5.93 mV) | 0.94% (5.93 mV) | 1.10% (6.94 mV) | 0.95% (6.02 mV) |
+| Die area | <= 31,330 um2 | 31,325 um2 (201.42 x 155.52 um) | same outline | same outline | **31,484 um2 (202.45 x 155.52 um), over** |
+| Starting utilization | 54% +/- 1 | 53.99% | same | same | 54.00% of its own core |
+| Router markers | 0 | 0 | 0 | 0 | 0 |
+| DRC | no class beyond a stock block's | no marker | no marker | no marker | no marker |
+| Instances moved by the ECO | <= 3% | n/a | 2 of 85,817 (0.002%); 757 added, 2,117 resized or swapped | n/a | n/a |
+| Cells | about 50,000 planned | 72,535 at synthesis, 85,060 placed | 85,817 placed | 72,535 at synthesis, 91,963 placed | 72,784 at synthesis, 85,101 placed |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF FAIL (die-area goal) |
 
 The first estimate of about 50,000 cells was corrected to the trial
 synthesis at LANES 3 (72,547 cells, run r01), because the cursor's head
@@ -169,11 +181,11 @@ reliability limits and its own locked limits (`signoff/mju_fast.limits.toml`).
 Run r29 built it from the clock tree stage on at commit c294ca8 and signed
 it off (`SIGNOFF PASS mju_fast: 28 passed`), with the stages before the
 tree taken from run r28, whose inputs are unchanged. `make signoff-fast`
-builds it and runs its sign-off and own checks. Revisions A and B are
-signed off at commit d3698a5 by run r30. The grade's build from an empty
-build folder at the same commit (run r31) has reached global route with
-r29's databases, and is still to be finished before the grade is
-released (release 1.1).
+builds it and runs its sign-off and own checks. That sign-off rests on the
+RTL before the repair of the reset handshakes (commit 4998400), and the
+grade has not been built from the repaired RTL, so it is **not signed
+off** at the current commit and is not released. Its figures below are
+those of run r29.
 
 Its clock tree gives the cursor's and the tie resolver's 4,373 registers
 a branch of their own with one common clock path, and the free registers
@@ -268,12 +280,21 @@ repair stages. The same targets with `CONFIG=mju_fast` build the grade.
 
 The RTL is frozen at commit 077982a. From then on an RTL change needs a
 reason from a report, a review or a failing test, and the change and its
-reason are recorded in `runs/`. No RTL change has been made since.
+reason are recorded in `runs/`. One RTL change has been made since:
+commit 4998400 repairs the configuration and snapshot handshakes between
+`clk` and `ring_clk` around resets of either domain and at power-up. Its
+reason is the directed cases of the testbench added at commit 66c09b0,
+each of which fails on the RTL of release 1.0.1 and passes on the repaired
+RTL (run r32's record). The plan's description of the repaired handshakes
+was reviewed as the design review's cases 16 to 21 record.
 
 ## Open items
 
-The pending list is empty. The following are known
-limits of the sign-off, as the sign-off command reports them:
+The pending list (`signoff/pending`) holds three rows: revision A's die
+area in run r32, which the fixed outline of commit 363e144 is to mend,
+revision B, which has no verdict on the repaired RTL, and the grade, which
+has not been built from it. The following are known limits of the
+sign-off, as the sign-off command reports them:
 
 - The SRAM macros' timing views are typical only, so every path through a
   macro is an estimate.
@@ -290,13 +311,18 @@ limits of the sign-off, as the sign-off command reports them:
 - In the shift mode a fresh OpenSTA session with the hand-off SDC leaves
   the registers behind clock gates untimed, since their test enable is
   held at 1, which the sign-off command times (run r26).
-- The grade is signed off by run r29, which reused run r28's stages up to
-  detailed placement. Its build from an empty build folder at commit
-  d3698a5 (run r31) has r29's databases, by DEF digest, from the
-  floorplan to global route. Its first detailed route was stopped by the
-  kernel for memory while revision A's sign-off ran beside it, and the
-  route, the repair stage and the sign-off are still to be run, so the
-  grade is not released.
+- The 1 GHz grade is not signed off at the current commit. Its sign-off
+  (run r29, at commit c294ca8) rests on the RTL before the handshake
+  repair, and the grade has not been built from the repaired RTL. Its
+  build from an empty build folder at commit d3698a5 (run r31) reached
+  global route with r29's databases and was not finished.
+- The testbench's workload run measures `rows_per_cycle` over a window of
+  3,000 cycles, shorter than the 4,096 cycles that the specification,
+  section 7, gives for the figure. The run prints 1.000.
+- The power-up rule (`ring_rst_n` falling at least one core cycle before
+  `rst_n` rises) is a requirement on the accelerator, which the block
+  cannot check. Where it is broken, the core can load the ring side's
+  power-up values.
 - A detailed route (about 30 GB, 32 GB in B's ECO in run r30) and a
   sign-off run (about 13 GB at its peak) do not fit beside each other on
   a machine of 47 GB. `make signoff` runs B's ECO beside A's sign-off
