@@ -168,7 +168,19 @@ What follows
 
 Revision B's ECO started beside A's sign-off command at 17:49 on this
 run's database, whose die it keeps, so its sign-off cannot pass the same
-goal. Run r33 builds A and B from commit 363e144 with the frozen outline,
-and had reached only the first stages when this record was written. No
+goal. Its edits on the repaired netlist were of the size of release
+1.0.1's (757 cells added, 2 moved in run r26)::
+
+   eco_b: 775 cells added, 74 resized, 1830 swapped, 5 moved (0.01% of 84914)
+   eco_b: hold buffers 364.5 um2 (3.06% of cell area), SLVT 1458 of 84914 cells (1.72%)
+   eco_b: 3725 nets rerouted
+
+By placement estimate the work list fell from 1,951 slow nets and 2 hold
+endpoints to 2 slow nets, with hold at +8.0 ps at FF and setup at +27.3 ps.
+The ECO was still in its detailed route when this record was written, so
+B has no verdict. Run r33 builds A and B from commit 363e144 with the
+frozen outline. It had passed the clock tree stages and started global
+route when this record was written, and the end of the session stops it
+there. No
 ECO script or metal patch of the released layout exists outside the
 flow's own stages, so none is kept for release 1.0.1's commit.

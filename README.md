@@ -30,8 +30,9 @@ die-area goal, 31,484 um2 against at most 31,330 um2, because the
 floorplan sized the core from the repaired netlist, which is 269 cells
 larger. Commit 363e144 makes the floorplan keep the outline fixed at RTL
 freeze (54.28% utilization for the repaired netlist). Its build, run r33,
-had reached only the first stages when this was written, and revision B
-has no verdict on the repaired RTL (run r32's record). The misses stand
+had reached global route when this was written, and revision B has no
+verdict on the repaired RTL, since its ECO on r32's database was still
+routing (run r32's record). The misses stand
 in `signoff/pending`.
 
 The 1 GHz grade, `mju_fast`, is a third configuration. Run r29 signed it
