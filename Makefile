@@ -120,11 +120,12 @@ $(eval $(call stage,postcts,$(BUILD)/cts.odb,flow/timing.tcl flow/reference.tcl 
 $(eval $(call stage,grt,$(BUILD)/postcts.odb,flow/timing.tcl flow/reference.tcl $(FUNC_SDC)))
 $(eval $(call stage,route,$(BUILD)/grt.odb,flow/timing.tcl $(FUNC_SDC),$(DRT_LOCK)))
 $(eval $(call stage,eco,$(BUILD)/route.odb,flow/timing.tcl flow/reference.tcl flow/spef.tcl $(FUNC_SDC),$(DRT_LOCK)))
+$(eval $(call stage,swap,$(BUILD)/eco.odb,flow/timing.tcl flow/reference.tcl flow/spef.tcl $(FUNC_SDC)))
 
 FINAL := $(BUILD)/final/6_final.odb
 
-$(BUILD)/final.stamp: $(BUILD)/eco.odb FORCE
-	$(call stamp,$(BUILD)/eco.odb flow/final.tcl $(COMMON),)
+$(BUILD)/final.stamp: $(BUILD)/swap.odb FORCE
+	$(call stamp,$(BUILD)/swap.odb flow/final.tcl $(COMMON),)
 
 $(FINAL): $(BUILD)/final.stamp
 	@start=$$SECONDS; $(OPENROAD) flow/final.tcl > $(BUILD)/final.log 2>&1 || { tail -5 $(BUILD)/final.log; exit 1; }; \

@@ -3,7 +3,7 @@
 # ============================================================================
 
 source [file dirname [info script]]/setup.tcl
-read_db $build/eco.odb
+read_db $build/swap.odb
 
 global_connect
 
