@@ -127,20 +127,20 @@ skew.
 The ``clk`` and ``ring_clk`` figures of the tree are given in the following
 table, with the insertion delay defined as in Nueces-MJU specification,
 section 13. They come from the project's target script on the final
-database of run r26, with its extracted parasitics.
+database of run r33, with its extracted parasitics.
 
 ========================= ======== ======== ======
 Figure                    SS       FF       Limit
 ========================= ======== ======== ======
-``clk`` slowest sink      329.8 ps 213.0 ps 350 ps
-``clk`` mean arrival      280.8 ps 177.9 ps none
-``clk`` earliest sink     224.8 ps 144.8 ps none
-``ring_clk`` slowest sink 243.2 ps 139.9 ps none
-``ring_clk`` mean arrival 197.6 ps 118.9 ps none
+``clk`` slowest sink      320.1 ps 206.4 ps 350 ps
+``clk`` mean arrival      282.2 ps 179.6 ps none
+``clk`` earliest sink     224.9 ps 144.4 ps none
+``ring_clk`` slowest sink 240.2 ps 141.8 ps none
+``ring_clk`` mean arrival 204.6 ps 124.8 ps none
 ========================= ======== ======== ======
 
-The port registers of ``clk`` lie within 40.1 ps of the mean arrival at
-the worst corner (sign-off command, run r26). Revision B keeps the tree,
+The port registers of ``clk`` lie within 31.4 ps of the mean arrival at
+the worst corner (sign-off command, run r33). Revision B keeps the tree,
 and its slowest sink reads 331.1 ps at SS and 213.5 ps at FF, since the
 ECO's new cells and wires change the parasitics around the tree.
 
@@ -165,8 +165,8 @@ pair, at a pitch of 10.6 um. The 19 pairs, and thus 19 ``VDD`` and 19
 ``VSS`` pins, span x = 4 um to 197 um (run r12). M8 and M9 carry no
 signals.
 
-At the workload the sign-off power check counts 96.5 mW, of which
-80.1 mW is in the macros (run r26). The block's own static drop, measured from its M9
+At the workload the sign-off power check counts 96.7 mW, of which
+80.1 mW is in the macros (run r33). The block's own static drop, measured from its M9
 pins, is given in the following table. The drop of the accelerator's grid
 down to these pins adds to it, so the 2% is shared between the two levels,
 and the accelerator's grid may drop at most the difference.
@@ -174,8 +174,8 @@ and the accelerator's grid may drop at most the difference.
 ======== ============================== ==============
 Rail     Drop from the M9 pins at SS    Limit
 ======== ============================== ==============
-``VDD``  0.94%, 5.93 mV (run r26)       2% (12.6 mV)
-``VSS``  0.93%, 5.88 mV (run r26)       2% (12.6 mV)
+``VDD``  0.94%, 5.94 mV (run r33)       2% (12.6 mV)
+``VSS``  0.93%, 5.89 mV (run r33)       2% (12.6 mV)
 ======== ============================== ==============
 
 ====================

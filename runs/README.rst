@@ -53,6 +53,10 @@ r30   B, sign-off               d3698a5      +21.0  0     +1.4   0        0     
 r31   1 GHz grade, clean, grt   d3698a5      +6.1   0     +5.0   0        --    19,306 cells   r31_fast_clean
 r32   A, repaired RTL, grt      4998400      +7.7   0     +5.1   0        --    --             r32_handshake_repair
 r32   A, repaired RTL, sign-off 4998400      +5.5   0     +4.8   0        0     18,630         r32_handshake_repair
+r33   A, grt                    b1dad78      +9.2   0     +5.1   0        --    --             r33_release_1_0_2
+r33   A, repair stage           b1dad78      -7.2   --    +5.7   --       0     --             r33_release_1_0_2
+r33   A, swap stage             1ebf8da      +14.3  0     +5.7   --       0     --             r33_release_1_0_2
+r33   A, sign-off               1ebf8da      +14.3  0     +5.6   0        0     18,631         r33_release_1_0_2
 ===== ========================= ============ ====== ===== ====== ======== ===== ============== =====================
 
 Areas of r01 include the 6,609 um2 of macros. The r03 rows ran on the
@@ -89,7 +93,7 @@ cb6aff0 gave the grade its cursor branch.
 
 The picture ``layout_placed.png`` shows the repaired placement of r03 (cell
 and macro outlines only), and ``layout_routed.png`` the final database of
-r26 with its macros, clock wires and M8/M9 straps, both made by
+revision A in r33 with its macros, clock wires and M8/M9 straps, both made by
 ``scripts/layout_picture.py``. ``ir_vss.png`` is the VSS drop map of r15,
 made by ``scripts/ir_map.py``. ``layout_fast.png`` is the final database of the 1 GHz
 grade in r29, drawn the same way, and ``layout_r32.png`` revision A's
@@ -97,7 +101,8 @@ final database of r32.
 
 ``signoff.csv`` holds the main figures of the full sign-off runs, as
 written by ``signoff run signoff/mju.toml --record`` (revision A) and
-``signoff run signoff/mju_b.toml --record`` (revision B), both from r26,
+``signoff run signoff/mju_b.toml --record`` (revision B), A's from r33
+and B's from r26,
 and by ``signoff run signoff/mju_fast.toml --record`` (the 1 GHz grade)
 from r29.
 
@@ -122,4 +127,8 @@ stage, whose database equals release 1.0.1's (run r30's record); its
 other rows are the sign-off command's, read as for r24. The r31 row is
 the grade's global route stage, whose database equals r29's. The r32 rows
 are revision A from the repaired RTL, read as r30's. Its sign-off failed
-the die-area goal only (run r32's record).
+the die-area goal only (run r32's record). The r33 rows read as r32's,
+except the repair stage's, whose setup figure comes from
+``scripts/paths_report.tcl`` on extracted parasitics at SS and whose hold
+is the stage's own, and the swap stage's, which are the stage's own on
+extracted parasitics.

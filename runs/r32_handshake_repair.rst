@@ -42,7 +42,7 @@ COMMIT and SNAPSHOT act in the cycle in which the frame's data word
 leaves the node, and not once the port has closed. The snapshot has no
 reset and is cleared after a core reset through a handshake of its own,
 while the ring side blocks the counter reads. The synthesized netlist has
-72,784 cells, 269 more than release 1.0.1's 72,535, most of them in the
+72,784 cells, 249 more than release 1.0.1's 72,535, most of them in the
 committed set's 130 registers.
 
 The new cases and their first failing message on the earlier RTL are

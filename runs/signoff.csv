@@ -2,19 +2,19 @@ name,figure,value
 mju,bench_pairs_per_cycle,1
 mju,bench_rows_per_cycle,1
 mju,bench_tie_cycles,3
-mju,cell_area_um2,11824.4
+mju,cell_area_um2,11889.5
 mju,core_area_um2,29801.5
 mju,die_area_um2,31324.8
-mju,excepted_endpoints,876
+mju,excepted_endpoints,892
 mju,exceptions,18
-mju,hold_slack_ns,0.005797
+mju,hold_slack_ns,0.005639
 mju,max_delays_ns,1.176
 mju,period_ns,1.176
-mju,power_mw,96.5278
-mju,setup_slack_ns,0.020545
-mju,synth_cells,72535
-mju,timed_endpoints,55432
-mju,wire_length_um,607133
+mju,power_mw,96.6505
+mju,setup_slack_ns,0.01425
+mju,synth_cells,72784
+mju,timed_endpoints,56052
+mju,wire_length_um,597136
 mju_b,bench_pairs_per_cycle,1
 mju_b,bench_rows_per_cycle,1
 mju_b,bench_tie_cycles,3

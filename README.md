@@ -10,30 +10,20 @@ accelerator's 16-bit register ring. The block is one flat ASAP7 design with
 
 ![Layout](runs/layout_routed.png)
 
-Final layout of revision A (run r26): the 20 SRAM macros along the south,
+Final layout of revision A (run r33): the 20 SRAM macros along the south,
 east and north edges, the clock wires from the south-west corner, and the
 M8/M9 power mesh.
 
-Release 1.0.1 is the last signed-off release. Run r26 built both
-revisions with `make signoff` from an empty build folder at commit
-0e6ceeb: `SIGNOFF PASS mju` for revision A and `SIGNOFF PASS mju_b` for
-revision B, the timing ECO on A's routed database, and the project's own
-checks passed for both (run r26's record). Run r30 signed off the same
-RTL again at commit d3698a5 with the same figures.
-
-The current commit is **not signed off**. Commit 4998400 changes the RTL
-after the freeze, to repair the configuration and snapshot handshakes
-between `clk` and `ring_clk` around resets (section "RTL freeze"). Run r32
-built revision A from it with `make signoff` from an empty build folder:
-every check of the sign-off command and every own check passed except the
-die-area goal, 31,484 um2 against at most 31,330 um2, because the
-floorplan sized the core from the repaired netlist, which is 269 cells
-larger. Commit 363e144 makes the floorplan keep the outline fixed at RTL
-freeze (54.28% utilization for the repaired netlist). Its build, run r33,
-had reached global route when this was written, and revision B has no
-verdict on the repaired RTL, since its ECO on r32's database was still
-routing (run r32's record). The misses stand
-in `signoff/pending`.
+Release 1.0.1 is the last signed-off release. The current commit
+carries the repaired configuration and snapshot handshakes between `clk`
+and `ring_clk` around resets (section "RTL freeze"), and is **not yet
+signed off** as a whole. Run r33 built revision A from it with `make
+signoff` from an empty build folder, at commit b1dad78 up to the repair
+stage on the routed database and at commit 1ebf8da from the swap stage
+that follows it: `SIGNOFF PASS mju`, and the project's own checks passed
+(run r33's record). Revision B, the timing ECO on A's routed database,
+was still being built when this was written, so it has no verdict at
+this commit, and release 1.0.2 is not yet made.
 
 The 1 GHz grade, `mju_fast`, is a third configuration. Run r29 signed it
 off at commit c294ca8 on the RTL before the repair, and it has not been
@@ -45,39 +35,36 @@ commit and is not released.
 Revision B is the timing ECO on revision A's routed database, with 10 ps of
 hold uncertainty and a 90 ps transition limit. The targets and the
 measured results are given in the following table. Every figure of A
-and B comes from run r26 (`make signoff` from an empty build folder at
-commit 0e6ceeb, release 1.0.1), and run r30 (the same at commit d3698a5)
-gave the same figures. Every figure of the 1 GHz grade comes from run r29
-(`make signoff-fast` at commit c294ca8, section "1 GHz grade"). The last
-column is revision A built from the repaired RTL by run r32 (`make
-signoff` from an empty build folder at commit 4998400), with its core
-sized from its own netlist, before the outline was fixed. Each figure is
-as the sign-off command or the project's target script reports it.
+and B comes from run r33 (`make signoff` at commit 1ebf8da). Every figure of the 1 GHz grade comes
+from run r29 (`make signoff-fast` at commit c294ca8, section "1 GHz
+grade"), on the RTL before the repair, and the grade is not signed off at
+the current commit. Each figure is as the sign-off command or the
+project's target script reports it.
 
-| Target | Limit | Revision A (r26) | Revision B (r26) | 1 GHz grade (r29) | A, repaired RTL (r32) |
-|---|---|---|---|---|---|
-| Setup at SS, 35 ps uncertainty (A, B 850 MHz; grade 1 GHz) | >= 0 | +20.5 ps | +21.0 ps | +11.3 ps | +5.5 ps |
-| Hold at FF, TT, SS (A 5 ps, B and grade 10 ps uncertainty) | >= 0 | +5.8, +12.5, +26.0 ps | +1.4, +8.7, +22.3 ps | +8.4, +15.6, +29.5 ps | +4.8, +15.1, +25.7 ps |
-| Maximum transition | A 120 ps, B and grade 90 ps | 106.4 ps, none over | 86.6 ps, none over | 85.8 ps, none over | 115.7 ps, none over |
-| Insertion delay from the clk pin | <= 350 ps | 329.8 ps SS, 213.0 ps FF | 331.1 ps SS, 213.5 ps FF (A's tree) | 336.5 ps SS, 219.5 ps FF | 322.3 ps SS, 205.6 ps FF |
-| Clock skew, spread of the clk sinks | none | 105.0 ps SS, 68.3 ps FF | 105.9 ps SS, 68.6 ps FF | 92.8 ps SS, 62.9 ps FF | 97.7 ps SS, 60.7 ps FF |
-| Port registers against the mean arrival | sign-off's clocks check | 40.1 ps | 39.8 ps | 39.1 ps | 37.1 ps |
-| Clock pin slew at TT | <= 60 ps | 43.0 ps | 42.2 ps | 45.3 ps | 36.7 ps |
-| Rows per cycle, distinct prefixes | >= 1.0 | 1.000 | 1.000 | 1.000 | 1.000 |
-| Pairs per cycle, cross product | >= 1.0 | 1.000 | 1.000 | 1.000 | 1.000 |
-| Cycles for one tie | <= 5 | 3 | 3 | 3 | 3 |
-| Hold buffers | <= 10% of cell area | 2.38% | 2.92% | 3.25% | 2.46% |
-| SLVT share | <= 25% of cells | 1.33% | 1.99% | 2.32% | 1.05% |
-| Scan shift, four-state (own checks) | pass | 16 of 16 chains, 425 cycles | 16 of 16 chains | 16 of 16 chains, 425 cycles | 16 of 16 chains, 425 cycles |
-| Power at SS, `func`, workload (estimate) | none | 96.5 mW | 96.7 mW | 113.0 mW at 1 ns | 96.6 mW |
-| Static IR drop per rail | <= 2% | 0.94% (5.93 mV) | 0.94% (5.93 mV) | 1.10% (6.94 mV) | 0.95% (6.02 mV) |
-| Die area | <= 31,330 um2 | 31,325 um2 (201.42 x 155.52 um) | same outline | same outline | **31,484 um2 (202.45 x 155.52 um), over** |
-| Starting utilization | 54% +/- 1 | 53.99% | same | same | 54.00% of its own core |
-| Router markers | 0 | 0 | 0 | 0 | 0 |
-| DRC | no class beyond a stock block's | no marker | no marker | no marker | no marker |
-| Instances moved by the ECO | <= 3% | n/a | 2 of 85,817 (0.002%); 757 added, 2,117 resized or swapped | n/a | n/a |
-| Cells | about 50,000 planned | 72,535 at synthesis, 85,060 placed | 85,817 placed | 72,535 at synthesis, 91,963 placed | 72,784 at synthesis, 85,101 placed |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF FAIL (die-area goal) |
+| Target | Limit | Revision A (r33) | Revision B (r33) | 1 GHz grade (r29, RTL before the repair) |
+|---|---|---|---|---|
+| Setup at SS, 35 ps uncertainty (A, B 850 MHz; grade 1 GHz) | >= 0 | +14.3 ps | -- | +11.3 ps |
+| Hold at FF, TT, SS (A 5 ps, B and grade 10 ps uncertainty) | >= 0 | +5.6, +12.0, +25.9 ps | -- | +8.4, +15.6, +29.5 ps |
+| Maximum transition | A 120 ps, B and grade 90 ps | 107.5 ps, none over | -- | 85.8 ps, none over |
+| Insertion delay from the clk pin | <= 350 ps | 320.1 ps SS, 206.4 ps FF | -- | 336.5 ps SS, 219.5 ps FF |
+| Clock skew, spread of the clk sinks | none | 95.2 ps SS, 62.0 ps FF | -- | 92.8 ps SS, 62.9 ps FF |
+| Port registers against the mean arrival | sign-off's clocks check | 31.4 ps | -- | 39.1 ps |
+| Clock pin slew at TT | <= 60 ps | 34.5 ps | -- | 45.3 ps |
+| Rows per cycle, distinct prefixes | >= 1.0 | 1.000 | 1.000 | 1.000 |
+| Pairs per cycle, cross product | >= 1.0 | 1.000 | 1.000 | 1.000 |
+| Cycles for one tie | <= 5 | 3 | 3 | 3 |
+| Hold buffers | <= 10% of cell area | 2.45% | -- | 3.25% |
+| SLVT share | <= 25% of cells | 1.08% | -- | 2.32% |
+| Scan shift, four-state (own checks) | pass | 16 of 16 chains, 425 cycles | -- | 16 of 16 chains, 425 cycles |
+| Power at SS, `func`, workload (estimate) | none | 96.7 mW | -- | 113.0 mW at 1 ns |
+| Static IR drop per rail | <= 2% | 0.94% (5.94 mV) | -- | 1.10% (6.94 mV) |
+| Die area | <= 31,330 um2 | 31,325 um2 (201.42 x 155.52 um) | same outline | same outline |
+| Starting utilization | 54% +/- 1 | 54.28% | same | 53.99% |
+| Router markers | 0 | 0 | -- | 0 |
+| DRC | no class beyond a stock block's | no marker | -- | no marker |
+| Instances moved by the ECO | <= 3% | n/a | -- | n/a |
+| Cells | about 50,000 planned | 72,784 at synthesis, 85,062 placed | -- | 72,535 at synthesis, 91,963 placed |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS | -- | SIGNOFF PASS on the RTL before the repair |
 
 The first estimate of about 50,000 cells was corrected to the trial
 synthesis at LANES 3 (72,547 cells, run r01), because the cursor's head
@@ -93,44 +80,42 @@ Timing and power that involve the SRAM macros are estimates, since the
 macros' timing views are typical only and their power is the
 specification's full-load figure. The static IR drop rests on that power.
 
-## Release 1.0.1
+## Release 1.0.2
 
-Release 1.0.1 is made from commit 0e6ceeb, which run r26 built and signed
-off. It contains revision A (`mju`) and revision B (`mju_b`), each with
+Release 1.0.2 is to be made from commit 1ebf8da, once run r33 has
+signed off both revisions. It contains revision A (`mju`) and revision B (`mju_b`), each with
 the views that `make views` and `make views-b` write: GDS, LEF abstract,
 netlists with and without physical cells, SPEF, Liberty at SS, TT and FF,
 and SDC by mode, as Nueces-MJU integration notes, section 2, lists them.
-The release runs `signoff run signoff/mju.toml --release` and `signoff run
-signoff/mju_b.toml --release` on r26's build, with nothing on the pending
-list, ended with `SIGNOFF PASS mju: 28 passed` and `SIGNOFF PASS mju_b: 29 passed`.
+The release bars (`signoff run --release`) and revision B's sign-off
+had not been run on this build when this was written.
 
-Release 1.0 was made from commit b3942c3 by run r24. The RTL, the
-floorplan, the clock tree and the intent of each stage are those of
-release 1.0. The following changed:
+The following changed since release 1.0.1:
 
-- The post-tree repair stage mirrors cells in a fresh session. Two clean
-  builds of one commit now give the same database at every stage up to
-  global route, and A's figures are those of a clean rebuild of release
-  1.0 on another machine (run r25).
-- The hand-off SDC of each mode and revision is written from the timed
-  final database as plain SDC, with the port budgets resolved, and is read
-  in a fresh session beside the views alone (integration notes, section 2).
-- `make signoff` runs revision B's own checks: the target script at B's
-  limits and the scan shift simulation on B's netlist.
-- The target script traces every macro's inputs to their registers at any
-  depth and fails a macro that it cannot judge.
-- Revision B's ECO keeps 6 ps of margin on transition (84 ps) and on hold
-  at TT and FF, to cover the spread between builds.
-- The specification states the clock skew of the cursor's paths, and run
-  r26's record gives the worst paths of both revisions.
+- The configuration and snapshot handshakes between `clk` and `ring_clk`
+  are safe against a reset of either domain and at power-up (commit
+  4998400, section "RTL freeze"). The netlist has 72,784 cells
+  at synthesis, against release 1.0.1's 72,535.
+- The testbench has directed cases for each reset of the handshakes
+  (commit 66c09b0), and the interface, specification and integration
+  notes describe the repaired behaviour.
+- The floorplan keeps the outline fixed at RTL freeze (201.42 x 155.52 um)
+  for every configuration, and the floorplan check holds the die to it
+  (commit 363e144). The repaired netlist fills the core to 54.3%.
+- A swap stage after the repair stage makes the cells of paths below
+  5 ps of setup at SS one threshold flavor faster on the routed database
+  (commit 1ebf8da). In run r33 it swapped three cells on the path from
+  `pair_tready` into the pair FIFO, which the repair stage had left at
+  -7.2 ps.
 
-Commit 7220fb4, after the release, fixes the make rule that scans the
-hand-off SDC check for warnings, which did not run in r26 (its logs were
-searched after the run and hold none).
+Release 1.0.1 was made from commit 0e6ceeb by run r26, and release 1.0
+from commit b3942c3 by run r24. No ECO script or metal patch of either
+layout exists outside the flow's own stages, so none is kept for their
+commits.
 
 ## Revision B's ECO
 
-Revision B's ECO starts from revision A's final database of run r26. The
+Revision B's ECO starts from revision A's final database of run r33. The
 figures before it are A's sign-off figures with B's 10 ps of hold
 uncertainty, that is 5 ps less hold slack on every path, and the target
 script's count of nets above 90 ps. The figures after it are B's sign-off
@@ -138,28 +123,22 @@ figures. They are given in the following table.
 
 | Figure | A at B's limits (before) | B (after) |
 |---|---|---|
-| Hold WNS at FF, both modes | +0.8 ps | +1.4 ps |
-| Hold WNS at TT, both modes | +7.5 ps | +8.7 ps |
-| Hold WNS at SS, both modes | +21.0 ps | +22.3 ps |
-| Hold TNS and failing endpoints, every corner | 0 ps, none | 0 ps, none |
-| Nets above 90 ps | 905 signal nets, no clock net | none |
-| Worst transition | 106.4 ps at SS | 86.6 ps at SS |
-| Setup WNS at SS | +20.5 ps | +21.0 ps |
-| Cells added | | 757 |
-| Cells resized or swapped | | 2,117 (54 resized in place, the rest Vt swaps) |
-| Instances moved | | 2 of 85,817 (0.002%) |
-| Hold buffers | 2.38% of cell area | 2.92% |
-| SLVT | 1.33% of cells | 1.99% |
+| Hold WNS at FF, both modes | +0.6 ps | -- |
+| Hold WNS at TT, both modes | +7.0 ps | -- |
+| Hold WNS at SS, both modes | +20.9 ps | -- |
+| Hold TNS and failing endpoints, every corner | 0 ps, none | -- |
+| Nets above 90 ps | 839 signal nets, no clock net | -- |
+| Worst transition | 107.5 ps at SS | -- |
+| Setup WNS at SS | +14.3 ps | -- |
+| Cells added | | -- |
+| Cells resized or swapped | | -- |
+| Instances moved | | -- |
+| Hold buffers | 2.45% of cell area | -- |
+| SLVT | 1.08% of cells | -- |
 
-The ECO swaps Vt on the slow nets first (1,911 swaps in its first step),
-resizes 54 drivers in place, and then adds buffers halfway on the nets
-still slow and hold buffers where the swaps cost hold. Its last stage
-swaps 193 more cells after the reroute, 187 for transition and 6 for hold.
-That stage aims at 6 ps of hold at TT and FF but reads 3.3 ps at FF after
-its swaps, and the sign-off reads +1.4 ps on the emitter's job queue,
-whose registers are already of the slowest flavor that the stage swaps to.
-The stage adds no hold buffer on the routed wires, so that endpoint keeps
-its 1.4 ps. Run r26's record gives the steps.
+The column after the ECO is empty, since B's ECO on run r33's database
+was running when this was written. Run r26's record gives the steps of
+the ECO on release 1.0.1.
 
 ## Repeatability
 
@@ -263,7 +242,11 @@ database and the floorplan and scan check.
 
 Flow targets, each saving its database in `build/mju/` and rerunning only
 when the content of its inputs changes: `make synth floorplan taps pdn scan
-place resize detail cts postcts grt route eco final`. Hand-off views:
+place resize detail cts postcts grt route eco swap final`. The repair
+stage (`eco`) repairs transition and hold on the routed database and
+routes its changes again, and the swap stage (`swap`) then makes the
+cells of paths below 5 ps of setup at SS one threshold flavor faster,
+which keeps every wire. Hand-off views:
 `make gds` (`build/mju/final/6_final.gds`) and `make views` (netlists, LEF
 abstract, SPEF, Liberty models at SS, TT and FF, SDC by mode and its check,
 in `build/mju/views/`). Revision B: `make eco-b views-b` into
@@ -273,8 +256,8 @@ runs `signoff run signoff/mju.toml --record` and the project's own checks
 (`make views-b`) and runs `signoff run signoff/mju_b.toml --record` and
 B's own checks (`make targets-b scan-shift-b`), logged to
 `build/mju/signoff_b.log`. From an empty build folder A reached its
-sign-off verdict after about 2 h 14 min on eight threads in run r26, and
-B's part takes about 1 h 15 min more, most of it in the route and the two
+sign-off verdict after about 4 h on eight threads in run r33, and
+B's part took about 1 h 15 min (run r26) more, most of it in the route and the two
 repair stages. The same targets with `CONFIG=mju_fast` build the grade.
 
 ## RTL freeze
@@ -287,14 +270,15 @@ commit 4998400 repairs the configuration and snapshot handshakes between
 reason is the directed cases of the testbench added at commit 66c09b0,
 each of which fails on the RTL of release 1.0.1 and passes on the repaired
 RTL (run r32's record). The plan's description of the repaired handshakes
-was reviewed as the design review's cases 16 to 21 record.
+was reviewed as the design review's cases 16 to 21 record. Revisions A
+and B were built again from the repaired RTL, since the change reaches
+both netlists, and revision A signed off (run r33). Revision B had no verdict when this was written. The 1 GHz grade
+runs the same RTL and has not been rebuilt from it.
 
 ## Open items
 
-The pending list (`signoff/pending`) holds three rows: revision A's die
-area in run r32, which the fixed outline of commit 363e144 is to mend,
-revision B, which has no verdict on the repaired RTL, and the grade, which
-has not been built from it. The following are known limits of the
+The pending list (`signoff/pending`) holds one row, the 1 GHz grade,
+which has not been built from the repaired RTL. The following are known limits of the
 sign-off, as the sign-off command reports them:
 
 - The SRAM macros' timing views are typical only, so every path through a
@@ -306,9 +290,8 @@ sign-off, as the sign-off command reports them:
 - The DRC deck runs on 68 of the die's 336 windows in each run, and the
   markers in the 19 rules that stock blocks also break are not judged.
 - The macros are black boxes in DRC and LVS, taken as their LEF pins.
-- Revision B's hold at FF is +1.4 ps, on the emitter's job queue. Its
-  last stage aims at 6 ps but only swaps Vt on the routed wires, and the
-  registers of that path are already of the slowest flavor it uses.
+- Revision B has no verdict at this commit. Its ECO on run r33's
+  database was running when this was written.
 - In the shift mode a fresh OpenSTA session with the hand-off SDC leaves
   the registers behind clock gates untimed, since their test enable is
   held at 1, which the sign-off command times (run r26).
@@ -327,8 +310,12 @@ sign-off, as the sign-off command reports them:
 - A detailed route (about 30 GB, 32 GB in B's ECO in run r30) and a
   sign-off run (about 13 GB at its peak) do not fit beside each other on
   a machine of 47 GB. `make signoff` runs B's ECO beside A's sign-off
-  command; that pair fitted in run r30 and in run r26's second pass,
+  command; that pair fitted in runs r26 (second pass), r30 and r33,
   with no other build running.
+- The grade's setup swaps after the reroute stand both in the repair
+  stage and in the swap stage, with the same floors. They are to be kept
+  in the swap stage alone when the grade is built from the repaired RTL,
+  since a change to the repair stage rebuilds revision A from that stage.
 - The grade's repair stage finds hold buffers' wires by placement
   estimate only, and r28's hold buffers drove up to 114 ps once routed.
   In r29 the stage's flavor swaps after the reroute brought every pin under
