@@ -141,7 +141,7 @@ Figure                    SS       FF       Limit
 
 The port registers of ``clk`` lie within 31.4 ps of the mean arrival at
 the worst corner (sign-off command, run r33). Revision B keeps the tree,
-and its slowest sink reads 331.1 ps at SS and 213.5 ps at FF, since the
+and its slowest sink reads 324.4 ps at SS and 209.7 ps at FF, since the
 ECO's new cells and wires change the parasitics around the tree.
 
 Because the budgets count from the mean arrival, the accelerator sees the
@@ -273,20 +273,20 @@ Sign-off name        ``mju``                            ``mju_b``
 
 Revision B must stay equivalent to the unchanged RTL and meet setup at SS.
 Sections 3, 4, 6 and 7 hold for both revisions, and B's views replace A's
-one for one. The sign-off figures of both revisions from run r26 are
+one for one. The sign-off figures of both revisions from run r33 are
 given in the following table, each judged at its own revision's limits.
 
 ========================== ================= ========== ====================
 Figure                     Limit             Revision A Revision B
 ========================== ================= ========== ====================
-Worst setup slack at SS    0 ps or more      +20.5 ps   +21.0 ps
-Worst hold slack at FF     0 ps or more      +5.8 ps    +1.4 ps
-Worst hold slack at TT     0 ps or more      +12.5 ps   +8.7 ps
-Worst hold slack at SS     0 ps or more      +26.0 ps   +22.3 ps
+Worst setup slack at SS    0 ps or more      +14.3 ps   +42.6 ps
+Worst hold slack at FF     0 ps or more      +5.6 ps    +5.1 ps
+Worst hold slack at TT     0 ps or more      +12.0 ps   +14.6 ps
+Worst hold slack at SS     0 ps or more      +25.9 ps   +26.5 ps
 Hold uncertainty                             5 ps       10 ps
-Worst transition           A 120 ps, B 90 ps 106.4 ps   86.6 ps
+Worst transition           A 120 ps, B 90 ps 107.5 ps   87.0 ps
 Static IR drop, worse rail 2%                0.94%      0.94%
-Instances moved by the ECO 3%                none       2 of 85,817 (0.002%)
+Instances moved by the ECO 3%                none       none of 85,752
 ========================== ================= ========== ====================
 
 =================

@@ -57,6 +57,7 @@ r33   A, grt                    b1dad78      +9.2   0     +5.1   0        --    
 r33   A, repair stage           b1dad78      -7.2   --    +5.7   --       0     --             r33_release_1_0_2
 r33   A, swap stage             1ebf8da      +14.3  0     +5.7   --       0     --             r33_release_1_0_2
 r33   A, sign-off               1ebf8da      +14.3  0     +5.6   0        0     18,631         r33_release_1_0_2
+r33   B, sign-off               1ebf8da      +42.6  0     +5.1   0        0     18,704         r33_release_1_0_2
 ===== ========================= ============ ====== ===== ====== ======== ===== ============== =====================
 
 Areas of r01 include the 6,609 um2 of macros. The r03 rows ran on the
@@ -101,8 +102,7 @@ final database of r32.
 
 ``signoff.csv`` holds the main figures of the full sign-off runs, as
 written by ``signoff run signoff/mju.toml --record`` (revision A) and
-``signoff run signoff/mju_b.toml --record`` (revision B), A's from r33
-and B's from r26,
+``signoff run signoff/mju_b.toml --record`` (revision B), both from r33,
 and by ``signoff run signoff/mju_fast.toml --record`` (the 1 GHz grade)
 from r29.
 

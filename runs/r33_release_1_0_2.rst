@@ -33,9 +33,9 @@ scan        38        spef                   56
 place       55        Liberty models         251
 resize      682       hand-off SDC           273
 detail      31        A's sign-off           2,008
-cts         163       B's ECO                --     
-postcts     163       B's setup, views       --     
-grt         1,073     B's sign-off           --     
+cts         163       B's ECO                6,172
+postcts     163       B's setup, views       340, 843
+grt         1,073     B's sign-off           about 1,950
 =========== ========= ====================== =========
 
 The floorplan kept the frozen outline: a core of 197.1 x 151.2 um in a die
@@ -56,9 +56,9 @@ slower one for hold, and ended at -7.1 ps setup and +5.7 ps hold (r32:
 Setup after the repair stage
 ============================
 
-``scripts/paths_report.tcl`` read the final database made from it, with its
-extracted parasitics at SS, with the constraints read again on them as
-sign-off reads them. One endpoint failed::
+``scripts/paths_report.tcl`` read the final database made from it, with
+its extracted parasitics at SS and the constraints read again on them,
+as sign-off reads them. One endpoint failed::
 
    Startpoint: pair_tready (input port clocked by clk)
    Endpoint: u_pair_fifo.pop_count[9]$_SDFF_PP0_
@@ -92,10 +92,11 @@ the footprint and every wire. On this database it swapped three cells::
    swap: _104463_ OR3x1_ASAP7_75t_R to OR3x1_ASAP7_75t_L for setup at u_pair_fifo.pop_count\[9\]$_SDFF_PP0_/D, 3.4 to 21.2 ps
    swap: 3 cells swapped to a faster flavor for setup, 918 of 85062 cells SLVT
 
-and read +14.3 ps setup and +5.7 ps hold. The run was stopped before
-its hand-off SDC step, before sign-off, and continued from a copy of its build folder in a
-fresh clone at 1ebf8da, where the content stamps left every stage up to
-the repair stage as it was and ran the new stage and everything after it.
+and read +14.3 ps setup and +5.7 ps hold. The run was stopped in its
+hand-off SDC step, before sign-off, and continued from a copy of its
+build folder in a fresh clone at 1ebf8da, where the content stamps left
+every stage up to the repair stage as it was and ran the new stage and
+everything after it.
 
 Revision A
 ==========
@@ -104,8 +105,9 @@ The sign-off command's last line::
 
    SIGNOFF PASS mju: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
-``lock`` and ``frozen`` are not applicable in a clone outside the
-project's working folder, as in runs r26 and r30. ``--record`` wrote A's
+``lock`` is not applicable in a clone outside the project's working
+folder, where the locked files are not found, and ``frozen`` because
+A's configuration freezes nothing. ``--record`` wrote A's
 rows of ``runs/signoff.csv``, which are carried over. The goals check
 read the die at 31,325 um2 (at most 31,330), and setup at SS at +14.25 ps,
 on the same endpoint as the swap stage (+14.3 ps). The project's own
@@ -146,17 +148,79 @@ Revision B
 ==========
 
 B's ECO started from A's final database beside A's sign-off command at
-01:27 and was still running when this record was written, so B has no
-verdict yet. Its work list before the ECO::
+01:27. It ran for 6,172 s beside A's sign-off command and a local CI
+run, and its detailed route ran iterations 0 to 4. Its edits, as the stages
+log them::
 
-   eco_b:   slew macro        384
-   eco_b:   slew scan         487
-   eco_b:   slew long        1124
-   eco_b:   hold fast     WNS     0.7 ps  TNS       0.0 ps
-   eco_b:   setup WNS 14.3 ps
+   eco_b: 1902 Vt swaps for transition
+   eco_b: 55 cells resized in place for transition
+   eco_b: 81 buffers on slow nets
+   eco_b: 690 cells added, 55 resized, 1878 swapped, 0 moved (0.00% of 84790)
+   eco_b: hold buffers 353.8 um2 (2.97% of cell area), SLVT 1461 of 84790 cells (1.72%)
+   eco_b: 3338 nets rerouted
+   eco_b_setup: 190 Vt swaps for transition
+   eco_b_setup: 2 Vt swaps for hold
+   eco_b_setup: hold         setup SS   42.6 ps, hold SS   26.5, TT   14.1, FF    5.3 ps
+
+The work list fell from 384 slow nets at macro inputs, 487 on scan paths
+and 1,124 long ones, with hold at +0.7 ps at FF under B's 10 ps
+uncertainty, to none by placement estimate. Setup rose from +14.3 to
++43.0 ps in the first step, the 1,902 swaps to faster flavors for
+transition. Which of them sped up the paths into the pair FIFO was not
+traced. The sign-off command's last line::
+
+   SIGNOFF PASS mju_b: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+B's own checks passed: the target script at B's limits (insertion delay
+324.4 ps at SS and 209.7 ps at FF, hold buffers 2.96%, SLVT 1.78%,
+utilization 54.28%, no signal net above 90 ps) and the scan shift
+simulation on B's netlist (16 of 16 chains). The frozen check found no
+change to the logic, ports, pins, their order, the outline or the clock
+tree. The main figures are given in the following table, beside release
+1.0.1's.
+
+=================================== ================ ================
+Figure                              r26 (0e6ceeb)    r33 (1ebf8da)
+=================================== ================ ================
+Setup at SS, ``func``               +21.0 ps         +42.6 ps
+Hold at FF, TT, SS                  +1.4, +8.7,      +5.1, +14.6,
+                                    +22.3 ps         +26.5 ps
+Worst transition at SS              86.6 ps          87.0 ps
+Port registers against the mean     39.8 ps          30.5 ps
+Clock pin slew at TT                42.2 ps          34.9 ps
+Cells added, resized or swapped     757, 2,117       690, 2,110
+Instances moved                     2 of 85,817      none of 85,752
+Cell area                           11,904.7 um2     11,962.3 um2
+Wire length                         609,636 um       598,970 um
+Power at SS (estimate)              96.7 mW          96.8 mW
+Static IR drop                      0.94%            0.94%
+=================================== ================ ================
+
+``make signoff`` ended with both revisions' checks passed (its last lines
+are given under "Release").
 
 Release
 =======
 
-The release bars (``signoff run --release``) had not been run on this
-build when this record was written.
+``make signoff`` ended::
+
+   revision B: every check passed
+   make signoff: every check passed
+
+after 10,723 s (2 h 59 min) of wall time from the copy of the build
+folder, and about 6 h 13 min from the empty build folder, counting the
+stage times above. The
+release bars were then run on this build in the same clone, A's beside
+B's views and sign-off command and B's after it::
+
+   signoff run signoff/mju.toml --release --out build/release/mju
+   SIGNOFF PASS mju: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+   signoff run signoff/mju_b.toml --release --out build/release/mju_b
+   SIGNOFF PASS mju_b: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+Release 1.0.2 is made from commit 1ebf8da. Its design files are those of
+commit b1dad78, at which the stages up to the repair stage ran, with the
+swap stage added. No ECO script or metal patch of the layouts of
+releases 1.0 and 1.0.1 exists outside the flow's own stages, so none is
+kept for their commits.

@@ -18,20 +18,20 @@ mju,wire_length_um,597136
 mju_b,bench_pairs_per_cycle,1
 mju_b,bench_rows_per_cycle,1
 mju_b,bench_tie_cycles,3
-mju_b,cell_area_um2,11904.7
+mju_b,cell_area_um2,11962.3
 mju_b,core_area_um2,29801.5
 mju_b,die_area_um2,31324.8
-mju_b,excepted_endpoints,876
+mju_b,excepted_endpoints,892
 mju_b,exceptions,18
-mju_b,hold_slack_ns,0.001397
+mju_b,hold_slack_ns,0.005124
 mju_b,max_delays_ns,1.176
-mju_b,moved_pct,0.00233054
+mju_b,moved_pct,0
 mju_b,period_ns,1.176
-mju_b,power_mw,96.6614
-mju_b,setup_slack_ns,0.020996
-mju_b,synth_cells,72535
-mju_b,timed_endpoints,55432
-mju_b,wire_length_um,609636
+mju_b,power_mw,96.8
+mju_b,setup_slack_ns,0.042602
+mju_b,synth_cells,72784
+mju_b,timed_endpoints,56052
+mju_b,wire_length_um,598970
 mju_fast,bench_pairs_per_cycle,1
 mju_fast,bench_rows_per_cycle,1
 mju_fast,bench_tie_cycles,3

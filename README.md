@@ -14,16 +14,14 @@ Final layout of revision A (run r33): the 20 SRAM macros along the south,
 east and north edges, the clock wires from the south-west corner, and the
 M8/M9 power mesh.
 
-Release 1.0.1 is the last signed-off release. The current commit
-carries the repaired configuration and snapshot handshakes between `clk`
-and `ring_clk` around resets (section "RTL freeze"), and is **not yet
-signed off** as a whole. Run r33 built revision A from it with `make
-signoff` from an empty build folder, at commit b1dad78 up to the repair
-stage on the routed database and at commit 1ebf8da from the swap stage
-that follows it: `SIGNOFF PASS mju`, and the project's own checks passed
-(run r33's record). Revision B, the timing ECO on A's routed database,
-was still being built when this was written, so it has no verdict at
-this commit, and release 1.0.2 is not yet made.
+Release 1.0.2 is the last signed-off release. It carries the repaired
+configuration and snapshot handshakes between `clk` and `ring_clk`
+around resets (section "RTL freeze"). Run r33 built both revisions with
+`make signoff` from an empty build folder, at commit b1dad78 up to the
+repair stage on the routed database and at commit 1ebf8da from the swap
+stage that follows it: `SIGNOFF PASS mju` for revision A and `SIGNOFF PASS
+mju_b` for revision B, the timing ECO on A's routed database, and the
+project's own checks passed for both (run r33's record).
 
 The 1 GHz grade, `mju_fast`, is a third configuration. Run r29 signed it
 off at commit c294ca8 on the RTL before the repair, and it has not been
@@ -35,7 +33,8 @@ commit and is not released.
 Revision B is the timing ECO on revision A's routed database, with 10 ps of
 hold uncertainty and a 90 ps transition limit. The targets and the
 measured results are given in the following table. Every figure of A
-and B comes from run r33 (`make signoff` at commit 1ebf8da). Every figure of the 1 GHz grade comes
+and B comes from run r33 (`make signoff` at commit 1ebf8da, release
+1.0.2). Every figure of the 1 GHz grade comes
 from run r29 (`make signoff-fast` at commit c294ca8, section "1 GHz
 grade"), on the RTL before the repair, and the grade is not signed off at
 the current commit. Each figure is as the sign-off command or the
@@ -43,28 +42,28 @@ project's target script reports it.
 
 | Target | Limit | Revision A (r33) | Revision B (r33) | 1 GHz grade (r29, RTL before the repair) |
 |---|---|---|---|---|
-| Setup at SS, 35 ps uncertainty (A, B 850 MHz; grade 1 GHz) | >= 0 | +14.3 ps | -- | +11.3 ps |
-| Hold at FF, TT, SS (A 5 ps, B and grade 10 ps uncertainty) | >= 0 | +5.6, +12.0, +25.9 ps | -- | +8.4, +15.6, +29.5 ps |
-| Maximum transition | A 120 ps, B and grade 90 ps | 107.5 ps, none over | -- | 85.8 ps, none over |
-| Insertion delay from the clk pin | <= 350 ps | 320.1 ps SS, 206.4 ps FF | -- | 336.5 ps SS, 219.5 ps FF |
-| Clock skew, spread of the clk sinks | none | 95.2 ps SS, 62.0 ps FF | -- | 92.8 ps SS, 62.9 ps FF |
-| Port registers against the mean arrival | sign-off's clocks check | 31.4 ps | -- | 39.1 ps |
-| Clock pin slew at TT | <= 60 ps | 34.5 ps | -- | 45.3 ps |
+| Setup at SS, 35 ps uncertainty (A, B 850 MHz; grade 1 GHz) | >= 0 | +14.3 ps | +42.6 ps | +11.3 ps |
+| Hold at FF, TT, SS (A 5 ps, B and grade 10 ps uncertainty) | >= 0 | +5.6, +12.0, +25.9 ps | +5.1, +14.6, +26.5 ps | +8.4, +15.6, +29.5 ps |
+| Maximum transition | A 120 ps, B and grade 90 ps | 107.5 ps, none over | 87.0 ps, none over | 85.8 ps, none over |
+| Insertion delay from the clk pin | <= 350 ps | 320.1 ps SS, 206.4 ps FF | 324.4 ps SS, 209.7 ps FF (A's tree) | 336.5 ps SS, 219.5 ps FF |
+| Clock skew, spread of the clk sinks | none | 95.2 ps SS, 62.0 ps FF | 97.2 ps SS, 64.0 ps FF | 92.8 ps SS, 62.9 ps FF |
+| Port registers against the mean arrival | sign-off's clocks check | 31.4 ps | 30.5 ps | 39.1 ps |
+| Clock pin slew at TT | <= 60 ps | 34.5 ps | 34.9 ps | 45.3 ps |
 | Rows per cycle, distinct prefixes | >= 1.0 | 1.000 | 1.000 | 1.000 |
 | Pairs per cycle, cross product | >= 1.0 | 1.000 | 1.000 | 1.000 |
 | Cycles for one tie | <= 5 | 3 | 3 | 3 |
-| Hold buffers | <= 10% of cell area | 2.45% | -- | 3.25% |
-| SLVT share | <= 25% of cells | 1.08% | -- | 2.32% |
-| Scan shift, four-state (own checks) | pass | 16 of 16 chains, 425 cycles | -- | 16 of 16 chains, 425 cycles |
-| Power at SS, `func`, workload (estimate) | none | 96.7 mW | -- | 113.0 mW at 1 ns |
-| Static IR drop per rail | <= 2% | 0.94% (5.94 mV) | -- | 1.10% (6.94 mV) |
+| Hold buffers | <= 10% of cell area | 2.45% | 2.96% | 3.25% |
+| SLVT share | <= 25% of cells | 1.08% | 1.78% | 2.32% |
+| Scan shift, four-state (own checks) | pass | 16 of 16 chains, 425 cycles | 16 of 16 chains | 16 of 16 chains, 425 cycles |
+| Power at SS, `func`, workload (estimate) | none | 96.7 mW | 96.8 mW | 113.0 mW at 1 ns |
+| Static IR drop per rail | <= 2% | 0.94% (5.94 mV) | 0.94% (5.94 mV) | 1.10% (6.94 mV) |
 | Die area | <= 31,330 um2 | 31,325 um2 (201.42 x 155.52 um) | same outline | same outline |
 | Starting utilization | 54% +/- 1 | 54.28% | same | 53.99% |
-| Router markers | 0 | 0 | -- | 0 |
-| DRC | no class beyond a stock block's | no marker | -- | no marker |
-| Instances moved by the ECO | <= 3% | n/a | -- | n/a |
-| Cells | about 50,000 planned | 72,784 at synthesis, 85,062 placed | -- | 72,535 at synthesis, 91,963 placed |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS | -- | SIGNOFF PASS on the RTL before the repair |
+| Router markers | 0 | 0 | 0 | 0 |
+| DRC | no class beyond a stock block's | no marker | no marker | no marker |
+| Instances moved by the ECO | <= 3% | n/a | none of 85,752; 690 added, 2,110 resized or swapped | n/a |
+| Cells | about 50,000 planned | 72,784 at synthesis, 85,062 placed | 85,752 placed | 72,535 at synthesis, 91,963 placed |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS on the RTL before the repair |
 
 The first estimate of about 50,000 cells was corrected to the trial
 synthesis at LANES 3 (72,547 cells, run r01), because the cursor's head
@@ -82,13 +81,15 @@ specification's full-load figure. The static IR drop rests on that power.
 
 ## Release 1.0.2
 
-Release 1.0.2 is to be made from commit 1ebf8da, once run r33 has
-signed off both revisions. It contains revision A (`mju`) and revision B (`mju_b`), each with
+Release 1.0.2 is made from commit 1ebf8da, which run r33 built and signed
+off. It contains revision A (`mju`) and revision B (`mju_b`), each with
 the views that `make views` and `make views-b` write: GDS, LEF abstract,
 netlists with and without physical cells, SPEF, Liberty at SS, TT and FF,
 and SDC by mode, as Nueces-MJU integration notes, section 2, lists them.
-The release bars (`signoff run --release`) and revision B's sign-off
-had not been run on this build when this was written.
+The release runs `signoff run signoff/mju.toml --release` and `signoff
+run signoff/mju_b.toml --release` on r33's build, with nothing of A or B
+on the pending list, ended with `SIGNOFF PASS mju: 28 passed` and
+`SIGNOFF PASS mju_b: 29 passed`.
 
 The following changed since release 1.0.1:
 
@@ -123,22 +124,26 @@ figures. They are given in the following table.
 
 | Figure | A at B's limits (before) | B (after) |
 |---|---|---|
-| Hold WNS at FF, both modes | +0.6 ps | -- |
-| Hold WNS at TT, both modes | +7.0 ps | -- |
-| Hold WNS at SS, both modes | +20.9 ps | -- |
-| Hold TNS and failing endpoints, every corner | 0 ps, none | -- |
-| Nets above 90 ps | 839 signal nets, no clock net | -- |
-| Worst transition | 107.5 ps at SS | -- |
-| Setup WNS at SS | +14.3 ps | -- |
-| Cells added | | -- |
-| Cells resized or swapped | | -- |
-| Instances moved | | -- |
-| Hold buffers | 2.45% of cell area | -- |
-| SLVT | 1.08% of cells | -- |
+| Hold WNS at FF, both modes | +0.6 ps | +5.1 ps |
+| Hold WNS at TT, both modes | +7.0 ps | +14.6 ps |
+| Hold WNS at SS, both modes | +20.9 ps | +26.5 ps |
+| Hold TNS and failing endpoints, every corner | 0 ps, none | 0 ps, none |
+| Nets above 90 ps | 839 signal nets, no clock net | none |
+| Worst transition | 107.5 ps at SS | 87.0 ps at SS |
+| Setup WNS at SS | +14.3 ps | +42.6 ps |
+| Cells added | | 690 |
+| Cells resized or swapped | | 2,110 (55 resized in place, the rest Vt swaps) |
+| Instances moved | | none of 85,752 |
+| Hold buffers | 2.45% of cell area | 2.96% |
+| SLVT | 1.08% of cells | 1.78% |
 
-The column after the ECO is empty, since B's ECO on run r33's database
-was running when this was written. Run r26's record gives the steps of
-the ECO on release 1.0.1.
+The ECO swaps Vt on the slow nets first (1,902 swaps in its first step),
+resizes 55 drivers in place, and then adds 81 buffers on the nets still
+slow and 609 hold buffers where the swaps cost hold. Its last stage
+swaps 192 more cells after the reroute, 190 for transition and 2 for
+hold, and reads +42.6 ps setup and +5.3 ps hold at FF. The 2,110 cells
+resized or swapped and the instances moved are the sign-off command's
+count against A's database. Run r33's record gives the steps.
 
 ## Repeatability
 
@@ -150,7 +155,10 @@ another machine of the same kind agree in every figure that both report,
 and so do runs r26 and r30 for A and B. The grade's build from an empty
 build folder (run r31) has the databases of run r29 from the floorplan to
 global route, where r29 had taken its stages to detailed placement from
-run r28.
+run r28. Run r33's build from an empty build folder ended its global route
+stage at the figures of an earlier start of the same run (+9.2 ps setup,
++5.1 ps hold), whose build folder was lost, so its databases were not
+compared.
 Runs at another thread count are not expected to repeat.
 
 ## 1 GHz grade
@@ -256,9 +264,10 @@ runs `signoff run signoff/mju.toml --record` and the project's own checks
 (`make views-b`) and runs `signoff run signoff/mju_b.toml --record` and
 B's own checks (`make targets-b scan-shift-b`), logged to
 `build/mju/signoff_b.log`. From an empty build folder A reached its
-sign-off verdict after about 4 h on eight threads in run r33, and
-B's part took about 1 h 15 min (run r26) more, most of it in the route and the two
-repair stages. The same targets with `CONFIG=mju_fast` build the grade.
+sign-off verdict after about 4 h of stage times on eight threads in
+run r33, and B's part, which starts beside A's sign-off command, took
+about 2 h 40 min, most of it in B's ECO and its detailed route. The same
+targets with `CONFIG=mju_fast` build the grade.
 
 ## RTL freeze
 
@@ -272,7 +281,7 @@ each of which fails on the RTL of release 1.0.1 and passes on the repaired
 RTL (run r32's record). The plan's description of the repaired handshakes
 was reviewed as the design review's cases 16 to 21 record. Revisions A
 and B were built again from the repaired RTL, since the change reaches
-both netlists, and revision A signed off (run r33). Revision B had no verdict when this was written. The 1 GHz grade
+both netlists, and signed off as release 1.0.2 (run r33). The 1 GHz grade
 runs the same RTL and has not been rebuilt from it.
 
 ## Open items
@@ -288,10 +297,9 @@ sign-off, as the sign-off command reports them:
 - One set of RC rules serves the slow and the fast corner.
 - The kit has no antenna rules, so the antenna check does not apply.
 - The DRC deck runs on 68 of the die's 336 windows in each run, and the
-  markers in the 19 rules that stock blocks also break are not judged.
+  markers in the rules that stock blocks also break (19 rules for A and
+  20 for B in run r33) are not judged.
 - The macros are black boxes in DRC and LVS, taken as their LEF pins.
-- Revision B has no verdict at this commit. Its ECO on run r33's
-  database was running when this was written.
 - In the shift mode a fresh OpenSTA session with the hand-off SDC leaves
   the registers behind clock gates untimed, since their test enable is
   held at 1, which the sign-off command times (run r26).
@@ -300,6 +308,14 @@ sign-off, as the sign-off command reports them:
   repair, and the grade has not been built from the repaired RTL. Its
   build from an empty build folder at commit d3698a5 (run r31) reached
   global route with r29's databases and was not finished.
+- Three control mutants survive the testbench in the sign-off command's
+  mutant check, which passes with 17 of 20 caught (85%, at least 70%):
+  in `mju_cursor`, a constant bit inverted in the reset branch of
+  `fill_valid` (line 450) and in `side_done[LEFT]` (line 283), and
+  `u_config_cdc.reset` stuck at 0 in the read-enable update (line 159).
+  They were seen in both revisions' sign-off in run r33 and in local CI
+  at the current commit. The testbench of this release adds only the
+  directed reset cases, so no test aimed at them has been written yet.
 - The testbench's workload run measures `rows_per_cycle` over a window of
   3,000 cycles, shorter than the 4,096 cycles that the specification,
   section 7, gives for the figure. The run prints 1.000.
