@@ -685,7 +685,10 @@ handshake with the ring side, which first blocks the snapshot reads. From
 cycle a of the core reset a counter read returns the snapshot from before
 the reset until at most 4 ring cycles after the core's cycle a+2, and 0 from
 then until the next SNAPSHOT has been taken. A read never returns a mix of
-the two. A ring reset leaves the counters and the snapshot.
+the two. No event of the aborted join is counted after the reset, whatever
+its cycle, so a SNAPSHOT taken after the reset and before the first event
+of the next join reads 0 in every counter and in LONGEST_TIE. A ring reset
+leaves the counters and the snapshot.
 
 A SNAPSHOT write copies all counters and LONGEST_TIE into the snapshot in
 one core cycle, and with bit 1 set also clears them in that cycle. STATUS[1]

@@ -136,3 +136,14 @@ names  = [
           "right_tdata[509]", "right_tdata[510]", "right_tdata[511]"
 ]
 reason = "the stream format leaves these bits unused"
+
+# ---------------------------------------------------------------------------
+# Directed bench beside the testbench
+# ---------------------------------------------------------------------------
+
+# A core reset at each cycle of a stretch of tie answers, with every counter
+# read back after each reset
+[[extra_bench]]
+top      = "reset_sweep_tb"
+files    = ["tests/reset_sweep_tb.sv"]
+plusargs = ["+sweep=24"]
