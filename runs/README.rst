@@ -58,6 +58,7 @@ r33   A, repair stage           b1dad78      -7.2   --    +5.7   --       0     
 r33   A, swap stage             1ebf8da      +14.3  0     +5.7   --       0     --             r33_release_1_0_2
 r33   A, sign-off               1ebf8da      +14.3  0     +5.6   0        0     18,631         r33_release_1_0_2
 r33   B, sign-off               1ebf8da      +42.6  0     +5.1   0        0     18,704         r33_release_1_0_2
+r34   RTL benches, fault        e744821      --     --    --     --       --    --             r34_reset_sweep
 ===== ========================= ============ ====== ===== ====== ======== ===== ============== =====================
 
 Areas of r01 include the 6,609 um2 of macros. The r03 rows ran on the

@@ -218,7 +218,7 @@ the tree's arrivals by branch and the before-and-after figures.
 | `sim/` | simulation models of the three SRAM macros, with their LEF pins |
 | `tb/` | self-checking top-level testbench |
 | `model/` | Python reference model of the normalizer and the join, with its tests |
-| `tests/` | four-state check bench; `tests/cases/` holds generated model cases and a bad copy of revision B's limits |
+| `tests/` | four-state check bench, reset sweep bench; `tests/cases/` holds generated model cases and a bad copy of revision B's limits |
 | `constraints/` | SDC by mode (`func`, `shift`) for revision A, and revision B's and the grade's on top of them |
 | `flow/` | synthesis settings, the Tcl stages from floorplan to the final database, revision B's ECO stage, GDS and hand-off views |
 | `scripts/` | the project's own checks and reports |
@@ -247,6 +247,13 @@ revision B's limits differ from A's only in the transition limit and the
 hold uncertainty, and, for revision A and for the grade, the flow through
 global placement with its own checks, `signoff run --early` on the placed
 database and the floorplan and scan check.
+
+The coverage and mutant checks run the testbench and, as an extra bench
+that the three sign-off configurations name, the reset sweep bench
+(`tests/reset_sweep_tb.sv`). It resets the core at each of 24 consecutive
+cycles of a join in which every left row ties with one right row, and
+reads every counter back after each reset, which must be 0. The bench
+check runs the testbench alone.
 
 Flow targets, each saving its database in `build/mju/` and rerunning only
 when the content of its inputs changes: `make synth floorplan taps pdn scan
@@ -316,6 +323,11 @@ sign-off, as the sign-off command reports them:
   They were seen in both revisions' sign-off in run r33 and in local CI
   at the current commit. The testbench of this release adds only the
   directed reset cases, so no test aimed at them has been written yet.
+- The reset sweep bench counts in the coverage and mutant checks only,
+  and the sign-off command does not count it at a release. A fault that
+  only it catches, such as a tie event register that keeps its value
+  through a core reset (run r34), fails CI's coverage and mutant checks
+  and passes every run of the testbench.
 - The testbench's workload run measures `rows_per_cycle` over a window of
   3,000 cycles, shorter than the 4,096 cycles that the specification,
   section 7, gives for the figure. The run prints 1.000.
