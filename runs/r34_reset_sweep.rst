@@ -46,6 +46,11 @@ bench:
    PASS  coverage     3 of 3 items passed, 36 s
    PASS  mutants      2 of 2 items passed, 229 s
 
+The same checks of revision B's and the grade's configurations at commit
+85fa897 (``signoff run signoff/mju_b.toml`` and ``signoff/mju_fast.toml``,
+``--only lock,design,bench,coverage,mutants``) pass as well, with 30 of 30
+and 17 of 20 mutants caught in each.
+
 The same checks on a scratch copy of commit e744821 with the fault
 planted fail in coverage and mutants, on the new bench's run:
 
